@@ -1,0 +1,163 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Review findings of the specification and their fixes
+.. ----------------------------------------------------------------------------
+
+=================================
+TROUTDALE-CLCT Design Review
+=================================
+
+.. sectnum::
+   :suffix: .
+
+Findings
+========
+
+The specification was reviewed before any design work by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets
+across the boundary and the corners, the clock and power plans, and the
+design's own hazards. Each finding below was shown with a failing case, and the
+specification was fixed before the RTL was written. Findings R1 to R9 come from
+the first review and S1 and S2 from a second review of the fixed
+specification.
+
+The last column names the run that covers each finding. The ``test=`` names
+are runs of the top-level testbench, and the other checks are timing runs of
+the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``A_BIST_EN`` followed the asynchronous pin ``mbist_en`` while every
+       bank was accessed on every edge. Entry and exit then always broke the
+       macro's rule of no access in the cycle before and after
+       ``A_BIST_EN`` changes, possibly on different edges in different banks.
+       Static timing has no arc there and the SRAM model does not check it.
+     - serious
+     - The controller synchronizes ``mbist_en``, holds functional ``A_MEN``
+       low, sets a registered ``A_BIST_EN`` in every channel one cycle later
+       and starts March after one idle cycle. Exit runs the same steps in
+       reverse.
+     - Idle-rule assertion in every bank wrapper, and ``test=mbist`` with
+       entry and exit in mid-traffic, on RTL and netlists.
+   * - R2
+     - Frames at cycles 0, 3 and 5. Keeping the slice phase mixed words of two
+       crossings into every later row until reset. Following the top gave a
+       two-cycle crossing, although each bank and the engine need three
+       cycles and nothing may stall.
+     - serious
+     - One free-running grid for the top and all slices, an alignment buffer
+       of up to two words at the input, the slipped crossing cancelled or
+       dropped and counted, and the grid phase carried on ``win_phase``. The
+       worst latency becomes 15 cycles.
+     - ``test=framing``, with a slip at each phase, checking rows, counters
+       and latency.
+   * - R3
+     - Prompt threshold 6, delayed 1 threshold 4, prompt count 5 and delayed 1
+       count 4. The merge kept the prompt count, which then failed its
+       threshold, and the key was lost although delayed 1 passed. In the
+       reverse case a delayed count above the prompt count but below its own
+       threshold removed a valid prompt candidate.
+     - serious
+     - Each count is compared with its own class threshold in the count stage
+       and registered as zero below it. A key is a candidate when its best
+       count is not zero.
+     - ``test=classes``, with directed cases of both kinds.
+   * - R4
+     - The latency table puts the delayed 1 read of crossing ``n`` at edge
+       ``3n+3``. With the write pin registers loaded from the live row, row
+       ``n-1`` was written at the same edge, so the read had to move one edge
+       earlier. At ``L1`` = 1 and ``n`` = 1000 it then read address 487 before
+       row 999 was written there, and returned row 487.
+     - serious
+     - The write pin registers load row ``n`` from the slice input port
+       register as word 2 arrives, so every slot runs read ``L1``, read
+       ``L2``, write. A register added on either path shifts the whole engine
+       and never reorders the bank.
+     - ``test=lateness``, in steady state at ``L1`` = ``L2`` = 1, at 510,
+       and with ``L1`` = ``L2`` and ``L1`` = ``L2`` + 1.
+   * - R5
+     - The functional read registers share ``A_DOUT`` and capture March data.
+       With the fill count restarted only at BIST end, an exit inside the
+       (r1, w0) element sent two crossings of all-ones rows, whose parity is
+       correct, into the engine, and every key of every slice counted 6.
+     - serious
+     - The fill count restarts when BIST starts, and primitives stay off until
+       the pipeline has drained after exit.
+     - ``test=mbist``, with entry and exit in mid-traffic, checking that no
+       primitive comes from BIST data.
+   * - R6
+     - At power-up with ``L1`` = 400, reads of unwritten rows gave about 3,200
+       false parity events, and unknown values in four-state runs.
+     - minor
+     - Parity errors are reported and counted only for a valid class.
+     - ``test=parity``, with the counters at zero after a clean start on
+       netlists, and injected errors still counted.
+   * - R7
+     - Lateness, offsets and thresholds are used in different cycles, so a
+       change taken at one slot boundary split a crossing between the old and
+       the new values.
+     - minor
+     - Configuration is sampled once per crossing and carried down the
+       pipeline. The Interface Specification states the first crossing that
+       uses a new value.
+     - ``test=config``, with changes in mid-traffic against the reference
+       model.
+   * - R8
+     - The read-path slack was given as 1.1 ns at equal clock arrival. With
+       the scan flop's setup of 0.32 ns it is 0.8 to 0.95 ns. The 0.4 ns
+       target still holds.
+     - minor
+     - The figure and its derivation are corrected in the specification.
+     - Macro-path slack in functional mode at the slow corner, on the routed
+       layout.
+   * - R9
+     - A single clock advance of 0.8 ns at the slow corner does not pay the
+       input hold of the macro, and it shrinks to about 0.4 ns at the fast
+       corner against 0.41 ns of hold.
+     - minor
+     - The advance is a window of at least 0.85 ns at the slow corner and
+       0.35 ns at the fast corner, with about 140 hold buffers a bank in the
+       channel cell budget.
+     - Advance and macro-pin hold measured at every corner and mode after the
+       clock tree.
+   * - S1
+     - Depth 0, threshold 4, hits in layers 0 to 3 in words 0 and 1, and word
+       2 missing. The slices already hold words 0 and 1 when the top finds the
+       crossing incomplete, and the top had no way to cancel it, so a false
+       primitive was sent and the partial row was written into the ring.
+     - serious
+     - The top sends a cancel bit on ``win_`` with word 2, which zeroes the
+       whole row in the live row and in the ring write.
+     - ``test=framing``, with a directed case.
+   * - S2
+     - An early frame at alignment depth 2 leaves no grid slot for the
+       crossing that it cuts short, while the specification claimed that
+       every slot carries exactly one crossing.
+     - serious
+     - The specification states the result for each old depth and slip
+       direction. A frame that shrinks the depth drops the cut crossing with
+       no row, counted by the slip counter, and one that grows it gives one
+       empty slot. Lateness counts grid slots.
+     - ``test=framing``, with a directed case, and the reference model.
+
+Figures found sound
+===================
+
+The first review also recomputed the figures listed below and found them sound:
+
+* the slice area (1.74 mm\ :sup:`2` at 54%) and the 965 um slice width;
+* the top outline of about 4,020 x 2,130 um;
+* the south pin pitch of about 13.7 um for 293 pins;
+* the side-strip track demand of about 500 to 550 of 752 tracks;
+* the top band transport, under 1.5 ns for the longest hit route;
+* the window edges in all four slices;
+* the 16-bit primitive for every template count from 3 to 7;
+* March C- at 5,120 cycles plus its pipeline;
+* the scan chain lengths and the IR-drop split between the levels.
