@@ -1,0 +1,208 @@
+# ----------------------------------------------------------------------------
+# Makefile  TROUTDALE-CLCT layout flow for the slice and the top
+# ----------------------------------------------------------------------------
+
+FLOW_HOME     ?= /opt/orfs/flow
+NUM_CORES     ?= 8
+NUM_TEMPLATES ?=
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -o pipefail -c
+
+PLATFORM := ihp-sg13g2
+BUILD    := $(CURDIR)/build
+OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
+ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
+
+.PHONY: all synth slice-synth slice-place slice-views slice-image top-synth top-place ci-place \
+        check-slice-placed check-top-placed check-slice-floorplan check-top-floorplan clean-slice clean-top
+.DELETE_ON_ERROR:
+
+all: top-place
+
+synth: slice-synth top-synth
+
+# ============================================================================
+# Bank views
+# ============================================================================
+
+# The kit's bank Liberty states A_DOUT's max_capacitance in farads (6.4e-14)
+# under a pF unit, which stops repair at every driver. The flow reads a copy
+# that gives the same limit as 0.064 pF.
+BANK      := RM_IHPSG13_1P_512x64_c2_bm_bist
+KIT_VIEWS := $(BUILD)/kit
+BANK_LIBS := $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(KIT_VIEWS)/$(BANK)_$(corner).lib)
+
+PLATFORM_LIBS := $(FLOW_HOME)/platforms/$(PLATFORM)/lib
+SLICE_LIBS_slow := $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_VIEWS)/$(BANK)_slow_1p08V_125C.lib
+SLICE_LIBS_fast := $(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT_VIEWS)/$(BANK)_fast_1p32V_m55C.lib
+SLICE_LIBS_typ  := $(PLATFORM_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib  $(KIT_VIEWS)/$(BANK)_typ_1p20V_25C.lib
+
+$(KIT_VIEWS)/$(BANK)_%.lib: $(FLOW_HOME)/platforms/$(PLATFORM)/lib/$(BANK)_%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
+	grep -q 'max_capacitance  : "0.064"' $@
+
+# ============================================================================
+# Slice
+# ============================================================================
+
+SLICE_WORK    := $(BUILD)/clct_slice
+SLICE_RESULTS := $(SLICE_WORK)/results/$(PLATFORM)/clct_slice/base
+SLICE_REPORTS := $(SLICE_WORK)/reports/$(PLATFORM)/clct_slice/base
+SLICE_STAMPS  := $(SLICE_WORK)/stamps
+SLICE_ORFS     = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/clct_slice/config.mk WORK_HOME=$(SLICE_WORK) \
+                 NUM_TEMPLATES=$(NUM_TEMPLATES) KIT_VIEWS=$(KIT_VIEWS)
+SLICE_STAGES  := $(addprefix $(SLICE_STAMPS)/,templates synth sdc floorplan place)
+
+# Restart points
+# ORFS follows the RTL, the bank and grid hooks and its own stages. These
+# stamps send a change anywhere else back to the stage that reads it.
+$(SLICE_STAMPS)/templates: FORCE
+	mkdir -p $(@D)
+	echo $(NUM_TEMPLATES) | cmp -s - $@ || echo $(NUM_TEMPLATES) > $@
+
+$(SLICE_STAMPS)/synth: flow/clct_slice/config.mk $(SLICE_STAMPS)/templates
+	mkdir -p $(@D)
+	rm -f $(SLICE_RESULTS)/1_1_yosys_canonicalize.rtlil
+	touch $@
+
+$(SLICE_STAMPS)/sdc: constraints/clct_slice/clct_slice.sdc
+	mkdir -p $(@D)
+	if [ -f $(SLICE_RESULTS)/1_2_yosys.sdc ]; then cp $< $(SLICE_RESULTS)/1_2_yosys.sdc; fi
+	touch $@
+
+$(SLICE_STAMPS)/floorplan: flow/clct_slice/setup.tcl flow/common/scan_swap.tcl flow/common/tracks.tcl \
+                           flow/common/routing.tcl
+	mkdir -p $(@D)
+	rm -f $(SLICE_RESULTS)/2_1_floorplan.odb
+	touch $@
+
+$(SLICE_STAMPS)/place: flow/clct_slice/placement.tcl flow/common/scan_stitch.tcl flow/common/supplies.tcl
+	mkdir -p $(@D)
+	rm -f $(SLICE_RESULTS)/3_3_place_gp.odb
+	touch $@
+
+slice-synth: $(BANK_LIBS) $(SLICE_STAGES)
+	$(SLICE_ORFS) synth
+	python3 scripts/count_cells.py $(SLICE_REPORTS)/synth_stat.txt clct_slice | tee $(SLICE_WORK)/cells.txt
+
+slice-place: slice-synth
+	$(SLICE_ORFS) place
+	$(MAKE) --no-print-directory $(SLICE_WORK)/placed_timing.txt
+
+# Worst setup paths at the slow corner in func mode
+$(SLICE_WORK)/placed_timing.txt: $(SLICE_RESULTS)/3_place.odb constraints/clct_slice/clct_slice.sdc scripts/report_placed.tcl
+	SIGNOFF_MODE=func PLACED_DB=$< LEVEL_SDC=constraints/clct_slice/clct_slice.sdc \
+	    SLOW_LIBS="$(SLICE_LIBS_slow)" $(OPENROAD) scripts/report_placed.tcl > $@ 2>&1
+	grep -A3 "^Mode" $@
+
+# Picture of the placed slice
+PLATFORM_LEFS := $(FLOW_HOME)/platforms/$(PLATFORM)/lef
+slice-image: $(SLICE_WORK)/placed.png
+
+$(SLICE_WORK)/placed.png: $(SLICE_RESULTS)/3_place.odb scripts/layout_image.py
+	$(OPENROAD) <(printf 'read_db %s\nwrite_def %s\n' $< $(@:.png=.def))
+	python3 scripts/layout_image.py $(@:.png=.def) $@ $(PLATFORM_LEFS)/sg13g2_tech.lef \
+	    $(PLATFORM_LEFS)/sg13g2_stdcell.lef $(PLATFORM_LEFS)/$(BANK).lef
+
+# Abstract of the placed slice for the top, one corner per session
+SLICE_VIEWS      := $(SLICE_WORK)/views
+SLICE_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/,clct_slice.lef clct_slice_slow.lib clct_slice_fast.lib clct_slice_typ.lib)
+slice-views: slice-place
+	$(MAKE) --no-print-directory $(SLICE_VIEW_FILES)
+
+$(SLICE_VIEWS)/clct_slice.lef: $(SLICE_RESULTS)/3_place.odb flow/common/views.tcl
+	mkdir -p $(@D)
+	VIEW_DESIGN=$< VIEW_LEF=$@ $(OPENROAD) flow/common/views.tcl
+
+$(SLICE_VIEWS)/clct_slice_%.lib: $(SLICE_RESULTS)/3_place.odb flow/common/views.tcl constraints/clct_slice/clct_slice.sdc \
+                                  $(BANK_LIBS)
+	mkdir -p $(@D)
+	VIEW_DESIGN=$< VIEW_CORNER=$* VIEW_LIB=$@ VIEW_LIBS="$(SLICE_LIBS_$*)" \
+	    VIEW_SDC=constraints/clct_slice/clct_slice.sdc $(OPENROAD) flow/common/views.tcl
+
+clean-slice:
+	rm -rf $(SLICE_WORK)
+
+# ============================================================================
+# Top
+# ============================================================================
+
+TOP_WORK    := $(BUILD)/clct_top
+TOP_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/clct_top/base
+TOP_REPORTS := $(TOP_WORK)/reports/$(PLATFORM)/clct_top/base
+TOP_STAMPS  := $(TOP_WORK)/stamps
+TOP_ORFS     = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/clct_top/config.mk WORK_HOME=$(TOP_WORK) \
+               KIT_VIEWS=$(KIT_VIEWS) SLICE_VIEWS=$(SLICE_VIEWS)
+TOP_STAGES  := $(addprefix $(TOP_STAMPS)/,synth sdc floorplan place)
+TOP_LIBS_slow := $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SLICE_VIEWS)/clct_slice_slow.lib
+
+$(TOP_STAMPS)/synth: flow/clct_top/config.mk $(SLICE_VIEWS)/clct_slice_slow.lib
+	mkdir -p $(@D)
+	rm -f $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil
+	touch $@
+
+$(TOP_STAMPS)/sdc: constraints/clct_top/clct_top.sdc
+	mkdir -p $(@D)
+	if [ -f $(TOP_RESULTS)/1_2_yosys.sdc ]; then cp $< $(TOP_RESULTS)/1_2_yosys.sdc; fi
+	touch $@
+
+$(TOP_STAMPS)/floorplan: flow/clct_top/setup.tcl flow/common/scan_swap.tcl flow/common/tracks.tcl \
+                         flow/common/routing.tcl $(SLICE_VIEWS)/clct_slice.lef
+	mkdir -p $(@D)
+	rm -f $(TOP_RESULTS)/2_1_floorplan.odb
+	touch $@
+
+$(TOP_STAMPS)/place: flow/clct_top/placement.tcl flow/common/scan_stitch.tcl flow/common/supplies.tcl
+	mkdir -p $(@D)
+	rm -f $(TOP_RESULTS)/3_3_place_gp.odb
+	touch $@
+
+top-synth: slice-views $(TOP_STAGES)
+	$(TOP_ORFS) synth
+	python3 scripts/count_cells.py $(TOP_REPORTS)/synth_stat.txt clct_top | tee $(TOP_WORK)/cells.txt
+
+top-place: top-synth
+	$(TOP_ORFS) place
+	$(MAKE) --no-print-directory $(TOP_WORK)/placed_timing.txt
+
+$(TOP_WORK)/placed_timing.txt: $(TOP_RESULTS)/3_place.odb constraints/clct_top/clct_top.sdc scripts/report_placed.tcl
+	SIGNOFF_MODE=func PLACED_DB=$< LEVEL_SDC=constraints/clct_top/clct_top.sdc \
+	    SLOW_LIBS="$(TOP_LIBS_slow)" $(OPENROAD) scripts/report_placed.tcl > $@ 2>&1
+	grep -A3 "^Mode" $@
+
+clean-top:
+	rm -rf $(TOP_WORK)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Each mode's constraints, the macros and the supplies of a placed level
+check-slice-placed:
+	for mode in func mbist shift; do \
+	    SIGNOFF_MODE=$$mode PLACED_DB=$(SLICE_RESULTS)/3_place.odb LEVEL_SDC=constraints/clct_slice/clct_slice.sdc \
+	    SLOW_LIBS="$(SLICE_LIBS_slow)" $(OPENROAD) scripts/check_placed.tcl || exit 1; \
+	done 2>&1 | tee $(SLICE_WORK)/check_placed.txt
+
+check-top-placed:
+	for mode in func mbist shift; do \
+	    SIGNOFF_MODE=$$mode PLACED_DB=$(TOP_RESULTS)/3_place.odb LEVEL_SDC=constraints/clct_top/clct_top.sdc \
+	    SLOW_LIBS="$(TOP_LIBS_slow)" $(OPENROAD) scripts/check_placed.tcl || exit 1; \
+	done 2>&1 | tee $(TOP_WORK)/check_placed.txt
+
+# Floorplan, pin and scan targets of a level
+check-slice-floorplan:
+	LEVEL=clct_slice START_DB=$(SLICE_RESULTS)/2_floorplan.odb PLACED_DB=$(SLICE_RESULTS)/3_place.odb \
+	    FLOW_CONFIG=flow/clct_slice/config.mk $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(SLICE_WORK)/check_floorplan.txt
+
+check-top-floorplan:
+	LEVEL=clct_top START_DB=$(TOP_RESULTS)/2_floorplan.odb PLACED_DB=$(TOP_RESULTS)/3_place.odb \
+	    FLOW_CONFIG=flow/clct_top/config.mk $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TOP_WORK)/check_floorplan.txt
+
+# The slice through global placement, as CI runs it
+ci-place: slice-place
+	$(MAKE) --no-print-directory check-slice-placed check-slice-floorplan
+
+FORCE:

@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------------
+# config.mk  Top flow settings
+# ----------------------------------------------------------------------------
+
+TOP_FLOW     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
+COMMON_FLOW  := $(PROJECT_ROOT)/flow/common
+
+# ============================================================================
+# Design
+# ============================================================================
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = clct_top
+export DESIGN_NICKNAME = clct_top
+
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv))
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/clct_top/clct_top.sdc
+export SIGNOFF_MODE  = flow
+
+# Slices
+# The slice keeps its own boundary: synthesis and layout see only the placed
+# slice's abstract, a LEF and one Liberty view for each corner, written by the
+# project Makefile.
+SLICE_VIEWS ?= $(PROJECT_ROOT)/build/clct_slice/views
+export ADDITIONAL_LEFS      = $(SLICE_VIEWS)/clct_slice.lef
+export ADDITIONAL_LIBS      = $(SLICE_VIEWS)/clct_slice_typ.lib
+export ADDITIONAL_TYP_LIBS  = $(SLICE_VIEWS)/clct_slice_typ.lib
+export ADDITIONAL_SLOW_LIBS = $(SLICE_VIEWS)/clct_slice_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SLICE_VIEWS)/clct_slice_fast.lib
+
+# Timing corners
+# Synthesis maps against the slow corner, where the clock is closed.
+export CORNERS   = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8316
+export REMOVE_ABC_BUFFERS     = 1
+export DONT_USE_CELLS        += sg13g2_IOPad*
+
+# ============================================================================
+# Floorplan and power grid
+# ============================================================================
+
+export PRE_FLOORPLAN_TCL   = $(TOP_FLOW)/setup.tcl
+export POST_FLOORPLAN_TCL  = $(COMMON_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
+export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+export MAKE_TRACKS         = $(COMMON_FLOW)/tracks.tcl
+export FASTROUTE_TCL       = $(COMMON_FLOW)/routing.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/placement.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/supplies.tcl
+export PLACE_DENSITY         = 0.60
+
+# Three chains of the top's own clk flops and one of the APB slave on pclk
+export SCAN_CHAINS = clk 16 3 pclk 19 1

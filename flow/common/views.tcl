@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------------------
+# views.tcl  Abstract LEF or one-corner Liberty of a placed block
+# ----------------------------------------------------------------------------
+
+# A Liberty view is written with its own corner loaded alone. With several
+# corners in one session every view gets the slow clock-to-output, which
+# would hide hold misses at the top.
+if {[info exists ::env(VIEW_LIB)]} {
+    foreach lib $::env(VIEW_LIBS) {
+        read_liberty $lib
+    }
+}
+read_db $::env(VIEW_DESIGN)
+set design [[ord::get_db_block] getName]
+
+# Abstract
+if {[info exists ::env(VIEW_LEF)]} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+    exit
+}
+
+# Timing model
+# Mode "flow" keeps the test pins free, so the view has the arcs of every
+# mode, and the SDC leaves the clock port undriven for it.
+set ::abstract_views    1
+set ::env(SIGNOFF_MODE) flow
+read_sdc $::env(VIEW_SDC)
+
+# The top applies its own derates and uncertainty to the view's arcs.
+set_timing_derate -early 1.0
+set_timing_derate -late  1.0
+set_clock_uncertainty 0.0 [all_clocks]
+
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_$::env(VIEW_CORNER) -cell_name $design $::env(VIEW_LIB)
