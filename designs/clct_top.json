@@ -1,0 +1,91 @@
+{
+  "top": "clct_top",
+  "files": [
+    "rtl/common/clct_clock_gate.sv",
+    "rtl/common/clct_reset_sync.sv",
+    "rtl/common/clct_sync.sv",
+    "rtl/slice/clct_bank.sv",
+    "rtl/slice/clct_slice.sv",
+    "rtl/slice/clct_slice_channel.sv",
+    "rtl/slice/clct_slice_control.sv",
+    "rtl/slice/clct_slice_engine.sv",
+    "rtl/slice/clct_slice_rows.sv",
+    "rtl/slice/clct_slice_sorter.sv",
+    "rtl/top/clct_top.sv",
+    "rtl/top/clct_top_apb.sv",
+    "rtl/top/clct_top_bist.sv",
+    "rtl/top/clct_top_counter.sv",
+    "rtl/top/clct_top_framer.sv",
+    "rtl/top/clct_top_regfile.sv",
+    "rtl/top/clct_top_sorter.sv",
+    "rtl/top/clct_top_window.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.3166,
+      "target_ns": 8.3166
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "clct_top_tb",
+    "files": [
+      "model/clct_model_pkg.sv",
+      "tb/clct_tb_pkg.sv",
+      "tb/clct_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=mbist",
+      "+test=framing",
+      "+test=classes",
+      "+test=parity",
+      "+test=config",
+      "+test=resets",
+      "+test=apb"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/clct_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "clct_slice"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/clct_top/config.mk",
+    "sdc": [
+      "constraints/clct_top/clct_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
