@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module clct_slice_engine #(
-  parameter int NUM_TEMPLATES = 5
+  parameter int NUM_TEMPLATES = 3
 ) (
   input  logic         clk,
 
