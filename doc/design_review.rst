@@ -56,8 +56,8 @@ the flow.
        of up to two words at the input, the slipped crossing cancelled or
        dropped and counted, and the grid phase carried on ``win_phase``. The
        worst latency becomes 15 cycles.
-     - ``test=framing``, with a slip at each phase, checking rows, counters
-       and latency.
+     - ``test=framing``, with a slip at each phase and old depth, checking
+       rows and counters, and ``test=workload`` for the latency at each depth.
    * - R3
      - Prompt threshold 6, delayed 1 threshold 4, prompt count 5 and delayed 1
        count 4. The merge kept the prompt count, which then failed its
@@ -80,7 +80,7 @@ the flow.
        register as word 2 arrives, so every slot runs read ``L1``, read
        ``L2``, write. A register added on either path shifts the whole engine
        and never reorders the bank.
-     - ``test=lateness``, in steady state at ``L1`` = ``L2`` = 1, at 510,
+     - ``test=classes``, in steady state at ``L1`` = ``L2`` = 1, at 510,
        and with ``L1`` = ``L2`` and ``L1`` = ``L2`` + 1.
    * - R5
      - The functional read registers share ``A_DOUT`` and capture March data.

@@ -40,13 +40,22 @@ The deserializer and the core share ``clk``. The block's inputs and outputs
 are timed with the budgets listed below, counted from the mean arrival of each
 clock at the block's registers. Each input and output is one register from its pin.
 
-===================  ==========  ==================  ==========================
-Interface            Clock       Outside, max        Outside, min
-===================  ==========  ==================  ==========================
-Hit input            ``clk``     3.3 ns              0 ns
-Primitive output     ``clk``     3.3 ns              0 ns
-APB, each way        ``pclk``    10 ns               0 ns
-===================  ==========  ==================  ==========================
+=================================  ==========  ==================  ==========================
+Interface                          Clock       Outside, max        Outside, min
+=================================  ==========  ==================  ==========================
+Hit input                          ``clk``     3.3 ns              0 ns
+Primitive output                   ``clk``     3.3 ns              0 ns
+APB, each way                      ``pclk``    10 ns               0 ns
+Core reset, test and BIST status   ``clk``     2.50 ns (30%)       0 ns
+APB reset and ``pclk`` scan chain  ``pclk``    6.0 ns (30%)        0 ns
+=================================  ==========  ==================  ==========================
+
+The reset, test and BIST status pins have no budget of their own from the
+board, so they get 30% of their clock's period. On ``clk`` these are
+``rst_n``, ``test_mode``, ``scan_en``, ``mbist_done``, ``mbist_fail`` and scan
+chains 0 to 18, and on ``pclk`` they are ``presetn`` and scan chain 19. In scan
+shift ``clk`` runs at 20 ns, which gives its pins 6.0 ns. ``mbist_en`` is a
+static level with no budget.
 
 The block is timed with an ``sg13g2_buf_4`` driving each input and a load of
 10 fF on each output.
@@ -137,7 +146,8 @@ run as follows:
 #. Wait for ``mbist_done``, which rises within 6,000 ``clk`` cycles.
 #. Read ``mbist_fail``, or ``STATUS`` and ``BIST_FAIL_MAP`` over APB. Bit
    ``4s + b`` of the map marks bank ``b`` of slice ``s``.
-#. Lower ``mbist_en``.
+#. Lower ``mbist_en``. This clears ``mbist_done``, ``mbist_fail`` and
+   ``BIST_FAIL_MAP``, so the result must be read before.
 
 The test overwrites the history that the delayed classes read, and no
 primitive is sent from the rise of ``mbist_en`` until the pipeline has drained
@@ -161,7 +171,8 @@ Liberty        timing model at the slow, fast and typical corners
 Netlist        Verilog gate-level netlist with the scan chains
 SPEF           parasitics extracted at the slow (max RC), fast (min RC) and
                typical corners
-SDC            constraints for each of the modes ``func``, ``mbist`` and ``shift``
+SDC            constraints for each of the modes ``func``, ``mbist`` and ``shift``,
+               selected by the environment variable ``SIGNOFF_MODE``
 =============  ==================================================================
 
 The SDC of the top holds the I/O budgets of section Abutment with the

@@ -23,8 +23,9 @@ follows rising edge ``k``, and a register holds a value in cycle ``k`` when it
 was loaded at edge ``k``. A crossing lasts three cycles. The core runs a
 free-running grid phase (0, 1, 2), which the core reset starts at 0 and nothing
 else moves. A slot is the three cycles in which the output of the input
-alignment buffer carries phases 0, 1 and 2. All inputs of both levels are
-registered before use, and all outputs come straight from registers.
+alignment buffer carries phases 0, 1 and 2. The data, configuration and
+command inputs of both levels are registered before use, and every output
+other than ``scan_out`` comes straight from a register.
 
 Top ports
 =========
@@ -93,7 +94,7 @@ The ports of ``clct_top`` are listed below by interface.
      - in
      - 12
      - west
-     - APB3 byte address. Bits 1 and 0 are ignored.
+     - APB3 byte address. Bits 1 and 0 are not read.
    * - ``apb_sel``
      - in
      - 1
@@ -124,7 +125,7 @@ The ports of ``clct_top`` are listed below by interface.
      - out
      - 1
      - west
-     - APB3 ready. Every access has wait states while it crosses to the core.
+     - APB3 ready, registered. Every access has at least one wait state.
    * - ``apb_slverr``
      - out
      - 1
@@ -145,7 +146,8 @@ The ports of ``clct_top`` are listed below by interface.
      - in
      - 20
      - west
-     - Scan chain inputs (section Scan chains).
+     - Scan chain inputs (section Scan chains). Bits 16 to 19 are not read
+       in the RTL.
    * - ``scan_out``
      - out
      - 20
@@ -171,8 +173,9 @@ Slice ports
 ===========
 
 The ports of ``clct_slice`` are listed below. All of them are on the slice's
-south edge. The parameter ``NUM_TEMPLATES`` (default 5, range 3 to 7) sets the
-number of templates.
+south edge. The parameter ``NUM_TEMPLATES`` (default 3, range 3 to 7) sets the
+number of templates. The top instantiates the slice with the default, so
+templates 0 to 2 are in use.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +193,8 @@ number of templates.
      - in
      - 1
      - The top's synchronized core reset. The slice retimes it with one flop
-       that is asserted asynchronously.
+       that is asserted asynchronously. With ``test_mode`` at 1 the pin drives
+       the slice reset directly.
    * - ``win_data``
      - in
      - 84
@@ -204,8 +208,8 @@ number of templates.
    * - ``win_cancel``
      - in
      - 1
-     - Valid with phase 2. When 1, the whole row of this slot is zero, both in
-       the live row and in the ring write.
+     - Read with phase 2, and 0 at phases 0 and 1. When 1, the whole row of
+       this slot is zero, both in the live row and in the ring write.
    * - ``cfg_lateness1``
      - in
      - 9
@@ -236,21 +240,22 @@ number of templates.
    * - ``cand_best``
      - out
      - 14
-     - Best candidate of the slice (format below).
+     - Best candidate of the slice (format below). Zero after reset, and held
+       from one ``cand_valid`` pulse to the next.
    * - ``cand_second``
      - out
      - 14
-     - Second candidate of the slice.
+     - Second candidate of the slice, reset and held like ``cand_best``.
    * - ``stat_parity``
      - out
      - 4
      - One bit per bank, high for one cycle when a read of a valid class finds
-       a parity error.
+       a parity error (section Slice timing).
    * - ``bist_mode``
      - in
      - 1
-     - 1 turns functional access off (``A_MEN`` low) and restarts the fill
-       counts.
+     - 1 turns functional access off (``A_MEN`` low) and holds both fill
+       counts at 0.
    * - ``bist_select``
      - in
      - 1
@@ -283,7 +288,8 @@ number of templates.
    * - ``bist_clear``
      - in
      - 1
-     - Clears the sticky fail bits.
+     - Clears the sticky fail bits. A clear wins over a mismatch in the same
+       cycle.
    * - ``bist_fail``
      - out
      - 4
@@ -304,7 +310,10 @@ number of templates.
 
 The slice keeps the relative timing of ``bist_mode``, ``bist_select`` and the
 command fields from its port to the macro pins, with the same register depth
-for all of them, so the macro sees the top's sequence unchanged.
+for all of them, so the macro sees the top's sequence unchanged. Every bank
+wrapper asserts the macro's idle rule. If ``A_BIST_EN`` differs between pin
+cycles ``c - 1`` and ``c``, neither port is accessed in cycle ``c - 1`` or
+``c``.
 
 A slice candidate is 14 bits wide, with the fields listed below. A candidate
 that is not found is all zero.
@@ -318,6 +327,32 @@ Bits     Field       Meaning
 6:5      class       0 prompt, 1 delayed 1, 2 delayed 2
 4:0      key         local key ``k``, half-strip ``32s + k``
 =======  ==========  =====================================================
+
+Slice timing
+------------
+
+Slot 0 is the first slot whose word 0 reaches the slice input port register
+after the slice leaves reset. The slot counter ``n`` starts there, and row
+``n`` is stored at address ``n mod 512``. The events of one crossing are listed
+below. Cycles are counted as in the latency table of the Specification, so word
+2 of the crossing is in the slice input port register in cycle 3.
+
+=====  ==============================================================================
+Cycle  Event
+=====  ==============================================================================
+1      word 0 in the input port register, configuration of the crossing sampled
+2      read for delayed 1 at the macro pins, address ``(n - L1) mod 512``
+3      word 2 in the input port register, read for delayed 2 at the macro pins
+4      write of row ``n`` at the macro pins
+5      ``stat_parity[b]`` for the delayed 1 read of bank ``b``
+6      ``stat_parity[b]`` for the delayed 2 read of bank ``b``
+10     ``cand_valid``, ``cand_best`` and ``cand_second``
+=====  ==============================================================================
+
+``stat_parity`` is high only for a class that is valid for the crossing. When
+``bist_mode`` is high in the input port register in cycle 3, row ``n`` is not
+written and all three classes of the crossing are invalid, the prompt class
+included. Every cycle with ``bist_mode`` high there sets both fill counts to 0.
 
 Pin placement
 =============
@@ -376,16 +411,18 @@ Words and tags
 The input register takes ``hit_data``, ``hit_valid`` and ``hit_frame`` at
 the pins in every cycle, and two delay registers behind it form the alignment
 buffer. Each word gets a tag with a valid bit and an index. A valid word with
-``hit_frame`` high gets index 0. Any other valid word gets the previous index
-plus one, saturating at 3, and a word with ``hit_valid`` low leaves the index
-unchanged. The index is 3 after the core reset, so no slot is good
-before the first framed word.
+``hit_frame`` high gets index 0. Any other valid word gets the previous word's
+index plus one, saturating at 3, and a word with ``hit_valid`` low gets index
+3. The index is 3 after the core reset, so no slot is good before the first
+framed word.
 
 The alignment depth (0, 1 or 2, reset value 0) selects which register drives
 the output. Word ``p`` of a slot is good when its tag is valid and its index is
 ``p``. A slot whose three words are all good is sent normally. Any other slot is
 sent with ``win_cancel`` high and is taken as a crossing with no hits. A word
-with ``hit_valid`` low therefore cancels the slot in which it is output.
+with ``hit_valid`` low therefore cancels the slot in which it is output. After
+the core reset every slot up to the first complete aligned crossing is
+cancelled.
 
 Alignment and slips
 -------------------
@@ -434,15 +471,19 @@ saturate at 0xFFFF.
 ==================  ==============================================================
 Counter             Increment
 ==================  ==============================================================
-``EMPTY_COUNT``     1 for each slot sent with ``win_cancel`` high while the core is
-                    out of reset, including the slots before the first frame
-``SLIP_COUNT``      1 for each framed word that changes the depth, except the
-                    first framed word after the core reset
+``EMPTY_COUNT``     1 for each cancelled slot, counted in its phase-2 cycle at the
+                    alignment output, including the slots after the core reset
+                    up to the first complete aligned crossing
+``SLIP_COUNT``      1 for each framed word whose new depth differs from the depth
+                    chosen by the previous framed word (0 after the core reset),
+                    even if that depth is not yet applied, except the first
+                    framed word after the core reset
 ==================  ==============================================================
 
-A frame that grows the depth therefore adds 1 to both counters, one that
-shrinks it adds 1 to ``SLIP_COUNT`` only, and a slot cancelled by a word with
-``hit_valid`` low adds 1 to ``EMPTY_COUNT`` only.
+When no earlier frame is still waiting for its depth, a frame that grows the
+depth adds 1 to both counters, one that shrinks it adds 1 to ``SLIP_COUNT``
+only, and a slot cancelled by a word with ``hit_valid`` low adds 1 to
+``EMPTY_COUNT`` only.
 
 Masking and windows
 -------------------
@@ -450,7 +491,9 @@ Masking and windows
 The output word at phase ``p`` is masked with the mask of layers ``2p`` and
 ``2p+1``, so that a hit on a masked half-strip is removed. Slice ``s``
 receives half-strips ``32s-5`` to ``32s+36`` of both layers on ``win_data``.
-Half-strips outside 0 to 127 are zero.
+Half-strips outside 0 to 127 are zero. The window staging registers reset to
+``win_data`` 0, ``win_phase`` 2 and ``win_cancel`` 1, which continues the
+phase sequence into the first slot after the reset.
 
 Latency
 -------
@@ -486,6 +529,7 @@ A threshold of 0 therefore acts as 1, and a threshold of 7 disables the class.
 
 ``prim_valid`` is high in every slot after the core reset, including cancelled
 slots, and low while the primitives are held off for BIST (section Memory BIST).
+It is the AND of the four slices' ``cand_valid`` flags, gated by the hold-off.
 Its first pulse after the core reset belongs to the first slot after the reset.
 
 APB register map
@@ -529,10 +573,10 @@ Bits   Field                 Function
 1      ``compare_inject``    BIST compare of every bank fails
 =====  ====================  ==========================================================
 
-The lateness registers hold their value in bits 8:0. A write of a value from 1
-to 510 is taken. A write of 0, 511 or more in bits 8:0 ends with
-``apb_slverr`` and leaves the register unchanged. Bits 31:9 of the write data
-are ignored.
+The lateness registers hold their value in bits 8:0, and a write is judged on
+bits 8:0 alone. A value from 1 to 510 is taken. A write whose bits 8:0 are 0 or
+511 ends with ``apb_slverr`` and leaves the register unchanged. Bits 31:9 of
+the write data are ignored.
 
 The ``OFFSET`` and ``THRESHOLD`` fields are listed below. An offset bit of 1
 takes that layer from the older row of its class. A template count below the
@@ -554,18 +598,20 @@ The ``STATUS`` fields are listed below.
 =====  ==================  ============================================================
 Bits   Field               Meaning
 =====  ==================  ============================================================
-0      ``bist_running``    from BIST entry until ``mbist_done`` rises or BIST exits
+0      ``bist_running``    1 from BIST entry until ``mbist_done`` rises or the exit starts
 1      ``bist_done``       equals ``mbist_done``
 2      ``bist_fail``       equals ``mbist_fail``
-3      ``held_off``        ``prim_valid`` is held low for BIST
+3      ``held_off``        the primitive hold-off, ``prim_valid`` held low for BIST
 =====  ==================  ============================================================
 
 ``BIST_FAIL_MAP`` bit ``4s + b`` is the sticky fail bit of bank ``b`` of slice
-``s``. The map is cleared at BIST entry and by the core reset, and it keeps its
-value after BIST exit.
+``s``. The map is taken from the fail bits when ``mbist_done`` rises. It reads
+0 from the core reset and from the first cycle of a BIST exit until the next
+``mbist_done``, so it must be read before ``mbist_en`` falls.
 
 The counters hold their value in bits 15:0. ``PARITY_COUNT`` adds the number of
-parity events of each cycle over the 16 banks.
+parity events of each cycle over the 16 banks, which is 1 to 16 in a cycle with
+events.
 
 The 24 ``MASK`` registers sit at address ``0x100 + 4 * (4l + j)`` for layer
 ``l`` (0 to 5) and quarter ``j`` (0 to 3). Bit ``i`` masks half-strip
@@ -582,10 +628,15 @@ The rules below apply to every access.
   error.
 * Every access crosses to the core and back, so it has wait states. Their
   number depends on the phase of the two clocks and of the grid.
-* The core performs an access in a cycle of grid phase 2. A read returns the
-  value that the register holds in that cycle.
-* While the core is in reset, an access ends with ``apb_slverr``, reads 0 and
-  changes nothing (section Resets).
+* The core captures an access in a cycle of grid phase 1 and performs it in the
+  following cycle of phase 2. A read returns the value that the register holds
+  in that phase-2 cycle. A write returns ``apb_rdata`` 0.
+* An access that begins before the ``pclk`` side has seen the core-alive flag
+  high ends with ``apb_slverr``, reads 0 and changes nothing. This holds while
+  the core is in reset and for a few cycles after it (section Resets). The
+  earliest such ``apb_slverr`` comes after one wait state.
+* After an APB reset an access waits, with wait states, until the
+  synchronizers of the ``pclk`` side have settled, and is then performed.
 
 Configuration timing
 ====================
@@ -619,17 +670,21 @@ Lateness change
 ---------------
 
 A change of lateness restarts the validity of its class. A write of the value
-that the register already holds changes nothing. A delayed class with
-lateness ``L`` is valid for crossing ``n`` when at least ``L + 2`` rows,
-counting row ``n``, have been written since the latest of these events:
+that the register already holds changes nothing. Each slice keeps a fill count
+for each delayed class, which the events below set as listed:
 
-* the release of the core reset;
-* the rise of ``bist_mode`` at BIST entry;
-* the first crossing evaluated with a value of ``L`` that differs from the
-  previous crossing's.
+* the core reset sets it to 0;
+* every cycle with ``bist_mode`` high in the slice input port register sets it
+  to 0;
+* the first crossing sampled with a value of ``L`` that differs from the
+  previous crossing's restarts it at 1, counting its own row;
+* every other crossing that writes its row adds 1.
 
-Rows are counted in slots, and a cancelled slot writes a zero row that counts.
-No row is written while ``bist_mode`` is 1. An invalid class gives count 0 for
+A delayed class with lateness ``L`` is valid for crossing ``n`` when the fill
+count, with row ``n`` included, reaches ``L + 2``. Rows are counted in slots,
+and a cancelled slot writes a zero row that counts. A crossing that meets
+``bist_mode`` high in cycle 3 writes no row (section Slice timing). An invalid
+class gives count 0 for
 every key, and its parity errors are neither reported nor counted. For example,
 when crossing ``m`` is the first evaluated with ``L1`` = 5, delayed 1 gives no
 candidate for crossings ``m`` to ``m + 5`` and is valid from crossing
@@ -645,8 +700,10 @@ Parity
 
 Bank ``b`` stores even parity of its 63 data bits in bit 63. A read whose parity
 is wrong gives zero for that bank's 63 bits in that class, for this crossing
-and as the older row of the next. When the class is valid, the slice pulses
-``stat_parity[b]`` and ``PARITY_COUNT`` counts the event. When the class is not
+and as the older row of the next. The zeroing is applied once, as the read
+register is used, and the row kept in flops holds the zeroed word. When the
+class is valid, the slice pulses ``stat_parity[b]`` in cycle 5 or 6 (section
+Slice timing) and ``PARITY_COUNT`` counts the event. When the class is not
 valid, nothing is reported.
 
 Parity injection (``CONTROL`` bit 0) is sampled per crossing. Every row written
@@ -672,8 +729,11 @@ Entry and exit
 --------------
 
 ``mbist_en`` is a static level, synchronized into ``clk`` by two flops. Its
-rise starts the sequence below in the cycle ``e`` in which the synchronized
-level first reads high, two or three cycles after the pin rises.
+rise starts the sequence below. Cycle ``e`` is the first cycle with
+``bist_mode`` high, which follows the third ``clk`` edge after the rise at the
+pin, or the fourth when the synchronizer resolves late. The cycles are those of
+the controller's outputs at the top, and the slices see each step one cycle
+later at their input port registers.
 
 .. list-table::
    :header-rows: 1
@@ -682,24 +742,29 @@ level first reads high, two or three cycles after the pin rises.
    * - Cycle
      - Action
    * - ``e``
-     - ``bist_mode`` rises. Functional ``A_MEN`` goes low, the fill counts
-       restart, the primitives are held off and the fail bits are cleared.
+     - ``bist_mode`` rises. Functional ``A_MEN`` goes low, the fill counts are
+       held at 0 and the primitives are held off. ``bist_clear`` is high for
+       this cycle alone and clears the fail bits. ``STATUS.bist_running``
+       rises.
    * - ``e + 1``
      - ``bist_select`` rises and is registered into ``A_BIST_EN``.
    * - ``e + 2``
      - idle
    * - ``e + 3`` to ``e + 5,122``
      - March C-, one operation a cycle on all 16 banks
-   * - next 8 cycles
+   * - ``e + 5,123`` to ``e + 5,130``
      - tail for the last compare
-   * - after the tail
+   * - ``e + 5,131``
      - ``mbist_done`` rises, with ``mbist_fail`` as the OR of the 16 fail
-       bits.
+       bits. ``BIST_FAIL_MAP`` takes the fail bits, and
+       ``STATUS.bist_running`` falls.
 
-``mbist_done`` rises within 6,000 cycles of the rise of ``mbist_en`` at the
-pin. ``mbist_done``, ``mbist_fail`` and ``BIST_FAIL_MAP`` keep their values while
-``mbist_en`` stays high. The fall of ``mbist_en`` (synchronized) starts the exit
-in cycle ``x``, listed below.
+``mbist_done`` thus rises at the 5,134th ``clk`` edge after the rise of
+``mbist_en`` at the pin, or one edge later, within the limit of 6,000 cycles.
+``mbist_done``, ``mbist_fail`` and ``BIST_FAIL_MAP`` keep their values while
+``mbist_en`` stays high. The fall of ``mbist_en`` starts the exit listed below.
+Cycle ``x`` follows the third ``clk`` edge after the fall at the pin, or the
+fourth when the synchronizer resolves late.
 
 .. list-table::
    :header-rows: 1
@@ -708,10 +773,15 @@ in cycle ``x``, listed below.
    * - Cycle
      - Action
    * - ``x``
-     - ``bist_select`` falls, and ``mbist_done`` and ``mbist_fail`` are
-       cleared.
+     - No operation is issued, and ``bist_select`` is still high.
+       ``mbist_done``, ``mbist_fail`` and ``BIST_FAIL_MAP`` are cleared.
    * - ``x + 1``
+     - ``bist_select`` falls.
+   * - ``x + 2``
      - ``bist_mode`` falls, and functional access resumes.
+   * - ``x + 14``
+     - The primitive hold-off ends, 12 cycles after ``bist_mode`` falls.
+       ``STATUS.held_off`` falls.
 
 The macro idle rule holds at every bank, since neither port makes an access in
 the cycle before and the cycle after ``A_BIST_EN`` changes. ``mbist_en`` must
@@ -723,13 +793,16 @@ BIST against live traffic
 -------------------------
 
 Hits keep flowing while BIST runs. The grid, the alignment buffer and the input
-counters work as in normal operation, but no row is written, no delayed class is
-valid and ``prim_valid`` stays low. The hold-off starts in cycle ``e``, and
+counters work as in normal operation, but no row is written, no class is valid
+and ``prim_valid`` stays low. The hold-off starts in cycle ``e``, and
 ``prim_valid`` is low from cycle ``e + 1``, also for crossings already in the
-pipeline. It ends with the first slot whose word 0 left the
-alignment buffer after ``bist_mode`` fell, and ``STATUS.held_off`` shows it.
-The prompt class is valid for that slot. A delayed class with lateness ``L``
-becomes valid once ``L + 2`` rows have been written after the exit.
+pipeline. The first primitive after the exit belongs to the first crossing
+whose word 0 is in a window staging register in cycle ``x + 2`` or later. Its
+``prim_valid`` rises 13 cycles after that word was staged, in cycle ``x + 15``,
+``x + 16`` or ``x + 17``. This is the 18th to 20th ``clk`` edge after the fall
+of ``mbist_en`` at the pin, or one edge later when the synchronizer resolves
+late. The prompt class is valid for that crossing. A delayed class with
+lateness ``L`` becomes valid once its fill count reaches ``L + 2``.
 
 APB accesses work during BIST, and configuration writes take effect as in
 normal operation.
@@ -765,18 +838,20 @@ gives each reset's minimum length and what it must cover.
      - The assertion clears every core flop at once, in the top and, through
        the slice retiming flops, in the slices. This includes the grid, the
        alignment buffer, the valid bits of the whole pipeline, the request
-       synchronizer, the acknowledge and the BIST sequencer. The length is
-       set by the handshake. The ``pclk`` side must see the core-alive flag low
-       to end a waiting access with ``apb_slverr`` and drop its request.
+       synchronizer (to 1), the acknowledge and the BIST sequencer. The length
+       is set by the handshake. The ``pclk`` side must see the core-alive flag
+       low to end a waiting access with ``apb_slverr`` and drop its request.
        66.5 ns holds at least three ``pclk`` edges, so the two-flop
        synchronizer reads low at least once with no metastable sample. The
-       flag stays low for two to three more cycles while the core reset is
-       released.
+       flag rises only at the third ``clk`` edge after ``rst_n`` rises, or the
+       fourth when the reset synchronizer resolves late.
    * - ``presetn``
      - 4 ``pclk`` cycles (80 ns)
-     - The assertion clears the whole ``pclk`` side at once. This includes
-       the request, the held address and data, the acknowledge and core-alive
-       synchronizers and the APB outputs. The request then falls, and 80 ns
+     - The assertion clears the ``pclk`` side at once. This includes the
+       request, the acknowledge synchronizer (to 1), the core-alive
+       synchronizer (to 0) and the APB outputs. The held address, data and
+       direction have no reset and keep their values, so that the core can
+       still take them. The request falls, and 80 ns
        gives the core's two-flop request synchronizer more than nine ``clk``
        edges to see it low, so a request cut by the reset has ended on the
        core side before the ``pclk`` side leaves reset. The core then drops
@@ -802,19 +877,23 @@ release, BIST starts as on a rise.
 
 APB accesses during a core reset, and until the core-alive flag is seen high
 again, end with ``apb_slverr``, read 0 and change nothing. An access in the
-first ``pclk`` cycle after ``rst_n`` rises is such an access. After its reset
-the core ignores the request until it has seen it low once, so a request from
-before the reset is never performed.
+first ``pclk`` cycle after ``rst_n`` rises is such an access. The core's
+request synchronizer resets to 1, and after its reset the core ignores the
+request until it has seen it low once, so a request from before the reset is
+never performed. The core's read data and error register has no reset and
+keeps its value.
 
 APB reset alone
 ---------------
 
 An APB reset returns the ``pclk`` side to idle at once and drops the request.
-``apb_ready``, ``apb_slverr`` and ``apb_rdata`` are low during it. After the
-release, the slave waits until its synchronized reset is released and the
-synchronized acknowledge is low, and only then serves an access. An access
-begun in the first ``pclk`` cycle after ``presetn`` rises is therefore held
-with wait states and then performed normally. The core domain is not reset.
+``apb_ready``, ``apb_slverr`` and ``apb_rdata`` are low during it. The
+acknowledge synchronizer resets to 1 and the core-alive synchronizer to 0.
+After the release, the slave waits until its synchronized reset is released and
+the synchronized acknowledge has been seen low, by which time the core-alive
+synchronizer has settled too, and only then serves an access. An access begun
+in the first ``pclk`` cycle after ``presetn`` rises is therefore held with wait
+states and then performed normally. The core domain is not reset.
 
 Reset in each phase of the handshake
 ------------------------------------
@@ -847,9 +926,10 @@ normally returns the value read by the core.
      - synchronized request high, access not yet performed
      - The access is not performed. The transfer ends with ``apb_slverr`` as
        above.
-     - The access is performed if a cycle of grid phase 2 comes while the
-       synchronized request is still high, and dropped otherwise. It is never
-       performed in part or twice. The transfer does not complete.
+     - The access is performed if a cycle of grid phase 1 comes while the
+       synchronized request is still high, and then in the following cycle of
+       phase 2. Otherwise it is dropped. It is never performed in part or
+       twice. The transfer does not complete.
    * - Access performed
      - core done, acknowledge high, not yet seen by the ``pclk`` side
      - The reset returns every register to its reset value, so a write is
@@ -904,8 +984,8 @@ below lists each port group.
      - low
      - unaffected
    * - slice ports
-     - ``cand_valid``, ``stat_parity`` and ``bist_fail`` low, inputs not acted
-       on
+     - ``cand_valid``, ``cand_best``, ``cand_second``, ``stat_parity`` and
+       ``bist_fail`` low, inputs not acted on
      - unaffected
 
 Scan chains
@@ -924,4 +1004,5 @@ Bits                    Chains                              Clock
 
 Scan shift runs with ``test_mode`` and ``scan_en`` at 1, ``mbist_en`` at 0
 and both clocks at 50 MHz. In the RTL, ``scan_out`` bits 0 to 15 come from the
-slices' ``scan_out`` and bits 16 to 19 are tied low.
+slices' ``scan_out`` and bits 16 to 19 are tied low, and ``scan_in`` bits 16
+to 19 are not read.

@@ -33,17 +33,31 @@ a sorter for its keys. The top ``clct_top`` holds the input framing, hot-strip
 masking and window distribution, the APB register file, the memory BIST
 controller, the final sorter and the primitive output.
 
-The planned size is shown in the table below. The first synthesis replaces
-these estimates.
+The size of the design is shown in the table below, as planned and as the
+first synthesis gave it.
 
-=====================================  ======  ==========================================
-Part                                   Count   Estimate
-=====================================  ======  ==========================================
-Slice logic                            4       17,000 cells and 3,200 flops each
-Top logic                              1       11,000 cells
-SRAM banks                             16      ``RM_IHPSG13_1P_512x64_c2_bm_bist``
-Templates per key (``NUM_TEMPLATES``)  5       3 to 7 accepted
-=====================================  ======  ==========================================
+=====================================  ======  ===================================  ==================
+Part                                   Count   Plan                                 First synthesis
+=====================================  ======  ===================================  ==================
+Slice logic                            4       17,000 cells and 3,200 flops each    17,213 cells each
+Top logic                              1       11,000 cells                         6,722 cells
+SRAM banks                             16      ``RM_IHPSG13_1P_512x64_c2_bm_bist``  as planned
+Templates per key (``NUM_TEMPLATES``)          5, with 3 to 7 accepted              3
+=====================================  ======  ===================================  ==================
+
+The number of templates per key moves the slice size most. The first synthesis
+of the slice gave the cell counts below for each accepted value. The value 3
+comes nearest the 17,000 cells of the plan, so ``NUM_TEMPLATES`` is 3.
+
+=================  ==================
+``NUM_TEMPLATES``  Cells of one slice
+=================  ==================
+3                  17,213
+4                  18,512
+5                  20,615
+6                  21,826
+7                  22,819
+=================  ==================
 
 The ports and registers are specified in the *TROUTDALE-CLCT Interface
 Specification*, which gives every outcome seen at the pins. This document gives
@@ -114,7 +128,8 @@ half-strips from its key at its centre, and a layer matches within one half-stri
 of that centre, so a key sees five half-strips to either side. Slice ``s``
 therefore receives half-strips ``32s-5`` to ``32s+36`` of both layers, which is
 42 half-strips a layer and 84 bits a cycle on ``win_data``. Half-strips outside
-0 to 127 are zero.
+0 to 127 are zero. The window serves the whole template table, so it does not
+change with ``NUM_TEMPLATES``.
 
 Ring and bank schedule
 ----------------------
@@ -151,18 +166,21 @@ Class validity
 --------------
 
 Gate-level runs start with random SRAM contents, and BIST overwrites the ring
-through the read port that the functional path shares. A delayed class with
-lateness ``L`` is therefore valid for crossing ``n`` only when ``L + 2`` rows,
-counting row ``n``, have been written since the latest of three events: the core
-reset, the start of BIST, and the first crossing evaluated with a new ``L``. At
-that point both rows that the class can use (``n - L`` and ``n - L - 1``) were
-written after the event. An invalid class gives count 0 for every key, and its
-parity errors are neither reported nor counted.
+through the read port that the functional path shares. Each slice therefore
+keeps a fill count for each delayed class, which counts the rows written. The
+core reset and every cycle with ``bist_mode`` high set it to 0, and the first
+crossing sampled with a new lateness restarts it at 1. A delayed class with
+lateness ``L`` is valid for crossing ``n`` when the count, with row ``n``
+included, reaches ``L + 2``. Both rows that the class can use (``n - L`` and
+``n - L - 1``) were then written after the event. While ``bist_mode`` is high
+as word 2 of a crossing reaches the slice, that row is not written and no class
+of the crossing is valid, the prompt class included. An invalid class gives
+count 0 for every key, and its parity errors are neither reported nor counted.
 
-A parity error zeroes the 63 bits of that bank word for that class. The zeroed
-word is also what the next crossing uses as its older row. The slice reports the
-error on ``stat_parity`` when the class is valid, and the register file counts
-it.
+A parity error zeroes the 63 bits of that bank word for that class. The zeroing
+is applied once, as the read register is used, and the row kept in flops for the
+next crossing holds the zeroed word. The slice reports the error on
+``stat_parity`` when the class is valid, and the register file counts it.
 
 Pattern engine
 --------------
@@ -175,7 +193,8 @@ the class's offset bit picks the newer row (0) or the older row (1).
 
 Each key is tested against ``NUM_TEMPLATES`` fixed templates. The table below
 gives the centre of each template in each layer, in half-strips relative to the
-key. Templates 0 to ``NUM_TEMPLATES - 1`` are built.
+key. Templates 0 to ``NUM_TEMPLATES - 1`` are built, which is templates 0 to 2
+at the chosen value of 3. The table keeps all seven for the parameter's range.
 
 ========  =======  =======  =======  =======  =======  =======
 Template  Layer 0  Layer 1  Layer 2  Layer 3  Layer 4  Layer 5
@@ -194,6 +213,11 @@ Layer ``l`` matches template ``t`` at key ``k`` when any of the half-strips
 the template's centre in that layer. In window indices this is
 ``k + 5 + c + {-1, 0, 1}``, which always lies in 0 to 41. The count of a
 template is the number of matching layers (0 to 6).
+
+The engine first registers, for each layer and each window position that some
+key and template reach, whether that half-strip or one of its neighbours is
+hit. The count stage reads this near-hit register in the following cycle, so
+each class spends one cycle in it before its count.
 
 Thresholds and merge
 --------------------
@@ -237,7 +261,7 @@ Cycle  Register
 1      top input register at the pins
 2      masked window staging register at each slice edge
 3      slice input port register
-4      live row ``n`` and the write pin registers
+4      live row ``n``, the write pin registers and the prompt near-hit register
 5      prompt count
 6      prompt merge, delayed 1 count
 7      delayed 1 merge, delayed 2 count
@@ -249,9 +273,10 @@ Cycle  Register
 13     top sort stage 2 at the primitive pins
 =====  ================================================================
 
-``prim_valid`` therefore rises 13 cycles after word 2 at depth 0, 14 at depth
-1 and 15 at depth 2. The worst case leaves 3 cycles against the limit of 18.
-The testbench figure ``prompt_latency_cycles`` is the worst latency that it
+The near-hit registers of delayed 1 and delayed 2 are loaded in cycles 5 and 6,
+one cycle ahead of their counts. ``prim_valid`` therefore rises 13 cycles after
+word 2 at depth 0, 14 at depth 1 and 15 at depth 2. The worst case leaves 3
+cycles against the limit of 18. The testbench figure ``prompt_latency_cycles`` is the worst latency that it
 sees.
 
 Memories
@@ -282,9 +307,19 @@ map).
 The APB slave in the ``pclk`` domain passes every access to the core through a
 four-phase request and acknowledge handshake with two-flop synchronizers.
 Address, write data and read data are held stable while they cross. The core
-performs the access in a cycle of grid phase 2, so a write takes effect at a
-slot boundary. The core's read data register is not cleared by the core reset,
-so that a read completing around a core reset never returns a mix of bits.
+captures an access in a cycle of grid phase 1 and performs it in the following
+cycle of phase 2, so a write takes effect at a slot boundary. The request
+synchronizer in the core and the acknowledge synchronizer in the ``pclk``
+domain reset to 1, so after a reset each side treats the other's handshake
+line as high until it has seen it low. The held address, data and direction in
+the ``pclk`` domain have no reset, so that an APB reset never changes them under
+a request that the core may still be taking. The core's read data and error
+register has no reset either, so that a read completing around a core reset
+never returns a mix of bits.
+
+Each configuration register and mask word loads through its own clock gate.
+The enable of every gate includes the core reset, so a gated register also
+takes its reset value in a simulation that starts with the reset already low.
 
 The slice samples lateness, offsets, thresholds and parity injection once per
 crossing, when word 0 enters its input port register, and carries them down the
@@ -300,11 +335,13 @@ synchronized into the core domain. The controller at the top owns the switch
 between the functional and BIST ports, because the macro allows no access in
 the cycle before and after ``A_BIST_EN`` changes. On entry it sets
 ``bist_mode``, which holds the functional ``A_MEN`` low, restarts the fill
-counts and holds the primitives off. One cycle later it sets ``bist_select``,
-which each channel registers into ``A_BIST_EN``. March starts after one idle
-cycle. Exit clears ``bist_select`` and then ``bist_mode`` one cycle later. The
-slice keeps the relative timing of these signals and the command fields from
-its port to the macro pins.
+counts and holds the primitives off, and it pulses ``bist_clear`` to clear the
+fail bits. One cycle later it sets ``bist_select``, which each channel
+registers into ``A_BIST_EN``. March starts after one idle cycle. Exit runs in
+reverse. The controller first stops the operations for one cycle with
+``bist_select`` still high, then clears ``bist_select``, and one cycle later
+``bist_mode``. The slice keeps the relative timing of these signals and the
+command fields from its port to the macro pins.
 
 The controller runs March C- on all 16 banks at once at the core clock, with
 the data backgrounds all zeros and all ones. It broadcasts address, operation
@@ -323,16 +360,24 @@ Element  Direction  Operations  Cycles (512 words)
 6        up         r0          512
 =======  =========  ==========  ====================
 
-The 5,120 operations take one cycle each. The synchronizer, the three entry
-cycles, the command pipeline and a fixed tail of 8 cycles for the last compare
-add about 20 cycles, so the test takes about 5,140 cycles against the limit of
-6,000. The testbench figure ``mbist_cycles`` measures it from the rise of
-``mbist_en`` at the pin to the rise of ``mbist_done``.
+The 5,120 operations take one cycle each. The synchronizer and the entry steps
+take 6 cycles before the first operation, and ``mbist_done`` rises 9 cycles
+after the last one, which covers the command pipeline and the last compare.
+``mbist_done``
+therefore rises at the 5,134th ``clk`` edge after ``mbist_en`` rises at the pin,
+or one edge later when the synchronizer resolves late, against the limit of
+6,000. The fail bits are then taken into the fail map, and ``mbist_done``,
+``mbist_fail`` and the map hold until ``mbist_en`` falls. They are cleared in
+the first cycle of the exit. The testbench figure ``mbist_cycles`` measures the
+test from the rise of ``mbist_en`` at the pin to the rise of ``mbist_done``.
 
 Because the functional read registers share ``A_DOUT``, they capture March data
-during BIST. The fill count restarts when BIST starts, no row is written while
-it runs, and the primitives stay off until the pipeline has drained after exit,
-so no primitive is built from BIST data. Compare injection from APB makes every
+during BIST. The fill counts stay at 0 while ``bist_mode`` is high, no row is
+written while it runs, and the primitives stay off until the pipeline has
+drained after exit, so no primitive is built from BIST data. The hold-off ends
+12 cycles after ``bist_mode`` falls. The first primitive sent is then that of
+the first crossing whose word 0 is in a window staging register in the first
+cycle with ``bist_mode`` low or later. Compare injection from APB makes every
 bank fail, which proves the comparators in the testbench.
 
 Scan and modes
@@ -368,9 +413,15 @@ Mode       ``test_mode``  ``scan_en``  ``mbist_en``  Clocks
 Because ``A_BIST_EN`` is registered, ``mbist`` and ``func`` time the same
 paths, and the mode matters for the test pins and for what runs. In ``shift``
 mode ``scan_en`` forces every clock gate on, and ``test_mode`` bypasses the
-reset synchronizers so that the reset pins drive the resets directly. Clock
-gates sit behind ``clct_clock_gate``, synchronizers behind ``clct_sync`` and
-the reset synchronizers behind ``clct_reset_sync``.
+reset synchronizers and the retiming flop in each slice, so that the reset pins
+drive the resets directly. Clock gates sit behind ``clct_clock_gate``,
+synchronizers behind ``clct_sync`` and the reset synchronizers behind
+``clct_reset_sync``.
+
+The constraints hold a fourth mode, ``flow``, which only the layout flow reads.
+It leaves ``test_mode`` and ``scan_en`` free, so that timing repair sees the
+shift paths together with the functional ones. Sign-off reads only ``func``,
+``mbist`` and ``shift``.
 
 Clocks and resets
 =================
@@ -437,7 +488,7 @@ Height, 1.74 mm\ :sup:`2` / 965 um      about 1,810 um
 Example outline                        965 x 1,810 um (53.8%)
 =====================================  ============================
 
-The first synthesis sets the real figure.
+The first synthesis gave 17,213 cells a slice, close to the estimate.
 
 Top
 ---
@@ -447,8 +498,9 @@ between them. The top band along the south is about 250 um tall. It holds the
 input registers along the pins, the mask registers beside them, one staging
 group under each slice, the top sorter near the primitive pins, the BIST
 controller near the centre, and the APB slave and register file at the west.
-The band holds the top's 11,000 cells (about 220,000 um\ :sup:`2`) in
+The band holds the top's 11,000 planned cells (about 220,000 um\ :sup:`2`) in
 1.0 mm\ :sup:`2`, so it is about 22% full and leaves room for the wide buses.
+The first synthesis gave 6,722 cells, which leaves more room still.
 
 The top outline is derived in the table below.
 
@@ -499,25 +551,34 @@ The core clock is timed at the slow corner (1.08 V, 125 C) and the fast corner
 with 5% OCV, a setup uncertainty of 250 ps and a hold uncertainty of 50 ps. The
 I/O budgets below follow from the period of 8.3166 ns and the 20 ns ``pclk``.
 
-===================  =============  ===============  ============================
-Interface            Clock          Outside          Inside, less uncertainty
-===================  =============  ===============  ============================
-Hit input            ``clk``        3.3 ns           4.77 ns to the input register
-Primitive output     ``clk``        3.3 ns           4.77 ns from the output register
-APB                  ``pclk``       10 ns each way   9.75 ns
-Slice ports          ``clk``        2.91 ns (35%)    5.16 ns
-===================  =============  ===============  ============================
+=================================  =============  ================  ============================
+Interface                          Clock          Outside           Inside, less uncertainty
+=================================  =============  ================  ============================
+Hit input                          ``clk``        3.3 ns            4.77 ns to the input register
+Primitive output                   ``clk``        3.3 ns            4.77 ns from the output register
+APB                                ``pclk``       10 ns each way    9.75 ns
+Slice ports                        ``clk``        2.911 ns (35%)    5.16 ns
+Core reset, test and BIST status   ``clk``        2.50 ns (30%)     5.57 ns
+APB reset and ``pclk`` scan chain  ``pclk``       6.0 ns (30%)      13.75 ns
+=================================  =============  ================  ============================
 
-Each hit input and primitive output is one register from its pin.
+Each hit input and primitive output is one register from its pin. The reset,
+test and BIST status pins have no budget of their own from the board, so they
+get 30% of their clock's period. On ``clk`` these are ``rst_n``,
+``test_mode``, ``scan_en``, ``mbist_done``, ``mbist_fail`` and scan chains 0 to
+18, and on ``pclk`` they are ``presetn`` and scan chain 19. In ``shift`` mode
+the 20 ns ``clk`` gives them 6.0 ns.
 
 Slice port budget
 -----------------
 
 Slice ports are registered on both sides of the boundary, so every path across
 it runs from a register in one level to a register in the other. The slice
-budget gives the outside 35% of the period each way, which is 2.91 ns for the
-input and output delays. The slice keeps 8.3166 - 2.91 - 0.25 = 5.16 ns for the
-path from its port to its input port register, and the same from its output
+budget gives the outside 35% of the period each way, which is
+0.35 x 8.3166 = 2.911 ns for the input and output delays in ``func`` and
+``mbist`` and 7.0 ns at the 20 ns clock of ``shift``. The slice keeps
+8.3166 - 2.911 - 0.25 = 5.16 ns for the path from its port to its input port
+register, and the same from its output
 registers to its ports. Both sides need little more than a clock-to-output
 delay or a setup time and a short wire, so the split leaves margin on both
 sides. Hold across the boundary is judged in the flat timing with extracted
@@ -592,14 +653,14 @@ test names are runs of the top-level testbench.
    * - one-cycle merge loop
      - the slow-corner worst path of the slice after placement
    * - latency of 18 cycles
-     - the figure ``prompt_latency_cycles`` from ``test=workload`` and
-       ``test=framing``
+     - the figure ``prompt_latency_cycles`` from ``test=workload``, with a
+       probe at each alignment depth
    * - random SRAM contents at start and after BIST
      - gate-level runs from random and all-ones starts, and ``test=mbist``
        with entry and exit in mid-traffic
    * - frame slips against the fixed grid
      - ``test=framing``, with a slip at each phase and old depth
    * - bank order at lateness 1 and 510
-     - ``test=lateness`` at both ends of the range
+     - ``test=classes`` at both ends of the range
    * - macro hold and read path at every corner
      - macro clock advance and macro-pin hold measured after the clock tree

@@ -17,3 +17,19 @@ name = "clct_slice"
 lef  = "build/views/clct_slice.lef"
 gds  = "build/views/clct_slice.gds"
 lib  = { slow = "build/views/clct_slice_slow.lib", fast = "build/views/clct_slice_fast.lib", typical = "build/views/clct_slice_typ.lib" }
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/clct_top/clct_top.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/clct_top/clct_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/clct_top/clct_top.sdc"]
