@@ -146,8 +146,8 @@ run as follows:
 #. Wait for ``mbist_done``, which rises within 6,000 ``clk`` cycles.
 #. Read ``mbist_fail``, or ``STATUS`` and ``BIST_FAIL_MAP`` over APB. Bit
    ``4s + b`` of the map marks bank ``b`` of slice ``s``.
-#. Lower ``mbist_en``. This clears ``mbist_done``, ``mbist_fail`` and
-   ``BIST_FAIL_MAP``, so the result must be read before.
+#. Lower ``mbist_en``. This clears ``mbist_done`` and ``mbist_fail``.
+   ``BIST_FAIL_MAP`` keeps the result until the next entry.
 
 The test overwrites the history that the delayed classes read, and no
 primitive is sent from the rise of ``mbist_en`` until the pipeline has drained

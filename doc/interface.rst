@@ -606,8 +606,8 @@ Bits   Field               Meaning
 
 ``BIST_FAIL_MAP`` bit ``4s + b`` is the sticky fail bit of bank ``b`` of slice
 ``s``. The map is taken from the fail bits when ``mbist_done`` rises. It reads
-0 from the core reset and from the first cycle of a BIST exit until the next
-``mbist_done``, so it must be read before ``mbist_en`` falls.
+0 after the core reset and from the next BIST entry until that test's
+``mbist_done``, and it keeps the last result through the exit.
 
 The counters hold their value in bits 15:0. ``PARITY_COUNT`` adds the number of
 parity events of each cycle over the 16 banks, which is 1 to 16 in a cycle with
@@ -774,7 +774,8 @@ fourth when the synchronizer resolves late.
      - Action
    * - ``x``
      - No operation is issued, and ``bist_select`` is still high.
-       ``mbist_done``, ``mbist_fail`` and ``BIST_FAIL_MAP`` are cleared.
+       ``mbist_done`` and ``mbist_fail`` are cleared. ``BIST_FAIL_MAP``
+       keeps the result until the next entry.
    * - ``x + 1``
      - ``bist_select`` falls.
    * - ``x + 2``

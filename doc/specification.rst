@@ -367,8 +367,9 @@ after the last one, which covers the command pipeline and the last compare.
 therefore rises at the 5,134th ``clk`` edge after ``mbist_en`` rises at the pin,
 or one edge later when the synchronizer resolves late, against the limit of
 6,000. The fail bits are then taken into the fail map, and ``mbist_done``,
-``mbist_fail`` and the map hold until ``mbist_en`` falls. They are cleared in
-the first cycle of the exit. The testbench figure ``mbist_cycles`` measures the
+``mbist_fail`` and the map hold until ``mbist_en`` falls. The two pins are
+cleared in the first cycle of the exit, and the map keeps the result until the
+next entry, so software can read it after the test. The testbench figure ``mbist_cycles`` measures the
 test from the rise of ``mbist_en`` at the pin to the rise of ``mbist_done``.
 
 Because the functional read registers share ``A_DOUT``, they capture March data

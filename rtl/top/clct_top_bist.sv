@@ -94,6 +94,7 @@ module clct_top_bist (
       if (enable) begin
         bist_mode  <= 1'b1;
         bist_clear <= 1'b1;
+        fail_map   <= 16'd0;
         state      <= ENTER;
       end
     end else if (state == STOP) begin
@@ -106,7 +107,6 @@ module clct_top_bist (
       bist_clear <= 1'b0;
       mbist_done <= 1'b0;
       mbist_fail <= 1'b0;
-      fail_map   <= 16'd0;
       state      <= STOP;
     end else begin
       case (state)
