@@ -153,6 +153,15 @@ package clct_model_pkg;
     return row[STRIPS*layer +: STRIPS];
   endfunction
 
+  // Digest of a row, to compare two rings quickly
+  function automatic bit [63:0] row_digest(row_t row);
+    bit [63:0] value = '0;
+    for (int part = 0; part < LAYERS * STRIPS / 64; part++) begin
+      value = {value[62:0], value[63]} ^ row[64*part +: 64];
+    end
+    return value;
+  endfunction
+
   // Ordering key of a candidate: higher count, then lower template, then lower class
   function automatic int rank(int count, int template_index, int class_index);
     return count * 64 + (7 - template_index) * 4 + (3 - class_index);
@@ -167,8 +176,21 @@ package clct_model_pkg;
   // ==========================================================================
   // sure: in every merged hypothesis, most: in at least one
   class clct_events;
-    int sure [int];
-    int most [int];
+    int        sure [int];
+    int        most [int];
+    bit [63:0] sure_digest;
+    bit [63:0] most_digest;
+
+    function new();
+      sure_digest = '0;
+      most_digest = '0;
+    endfunction
+
+    // Order-free digest term of one cycle, to compare two sets quickly
+    static function bit [63:0] term(int cycle);
+      bit [63:0] value = 64'(cycle) * 64'h9E37_79B9_7F4A_7C15;
+      return value ^ (value >> 29);
+    endfunction
 
     function void add(int cycle, int count);
       if (!sure.exists(cycle)) begin
@@ -177,12 +199,16 @@ package clct_model_pkg;
       end
       sure[cycle] += count;
       most[cycle] += count;
+      sure_digest += 64'(count) * term(cycle);
+      most_digest += 64'(count) * term(cycle);
     endfunction
 
     function clct_events copy();
       clct_events twin = new();
-      twin.sure = sure;
-      twin.most = most;
+      twin.sure        = sure;
+      twin.most        = most;
+      twin.sure_digest = sure_digest;
+      twin.most_digest = most_digest;
       return twin;
     endfunction
 
@@ -211,15 +237,47 @@ package clct_model_pkg;
         sure.delete(old[index]);
         most.delete(old[index]);
       end
+      digest();
     endfunction
 
-    function bit same_as(clct_events other);
-      if (most.size() != other.most.size()) return 1'b0;
+    // Folds the events after first up to last into first: every later read
+    // counts them alike
+    function void compact(int first, int last);
+      int old [$];
       foreach (most[cycle]) begin
-        if (!other.most.exists(cycle)) return 1'b0;
-        if (most[cycle] != other.most[cycle] || sure[cycle] != other.sure[cycle]) return 1'b0;
+        if (cycle > first && cycle <= last) begin
+          old.push_back(cycle);
+        end
       end
-      return 1'b1;
+      if (old.size() == 0) begin
+        return;
+      end
+      if (!most.exists(first)) begin
+        sure[first] = 0;
+        most[first] = 0;
+      end
+      foreach (old[index]) begin
+        sure[first] += sure[old[index]];
+        most[first] += most[old[index]];
+        sure.delete(old[index]);
+        most.delete(old[index]);
+      end
+      digest();
+    endfunction
+
+    function void digest();
+      sure_digest = '0;
+      most_digest = '0;
+      foreach (most[cycle]) begin
+        sure_digest += 64'(sure[cycle]) * term(cycle);
+        most_digest += 64'(most[cycle]) * term(cycle);
+      end
+    endfunction
+
+    // Compared by digest alone: a false match of two 64-bit digests is remote,
+    // and a walk of both arrays in every merge dominated the run time
+    function bit same_as(clct_events other);
+      return sure_digest == other.sure_digest && most_digest == other.most_digest && most.size() == other.most.size();
     endfunction
 
     // Events of two merged hypotheses
@@ -239,6 +297,7 @@ package clct_model_pkg;
           sure[cycle] = 0;
         end
       end
+      digest();
     endfunction
   endclass
 
@@ -267,6 +326,7 @@ package clct_model_pkg;
     int        slot_number;
     row_t      live_previous;
     row_t      ring_row    [RING_DEPTH];
+    bit [63:0] ring_digest [RING_DEPTH];
     bit        ring_inject [RING_DEPTH];
     bit        ring_open   [RING_DEPTH];
     int        ring_slot   [RING_DEPTH];
@@ -337,6 +397,7 @@ package clct_model_pkg;
     function void clear_ring();
       for (int index = 0; index < RING_DEPTH; index++) begin
         ring_row[index]    = '0;
+        ring_digest[index] = '0;
         ring_inject[index] = 1'b0;
         ring_open[index]   = 1'b0;
         ring_slot[index]   = NO_SLOT;
@@ -362,6 +423,7 @@ package clct_model_pkg;
       twin.live_previous = live_previous;
       for (int index = 0; index < RING_DEPTH; index++) begin
         twin.ring_row[index]    = ring_row[index];
+        twin.ring_digest[index] = ring_digest[index];
         twin.ring_inject[index] = ring_inject[index];
         twin.ring_open[index]   = ring_open[index];
         twin.ring_slot[index]   = ring_slot[index];
@@ -396,14 +458,16 @@ package clct_model_pkg;
       end
       if (expect_cycle != other.expect_cycle || expect_data != other.expect_data) return "expected primitives";
 
-      // Only rows that a class may still read
+      // Only rows that a class may still read, by digest first
       oldest = slot_number - 1 - (class_lateness[1] > class_lateness[2] ? class_lateness[1] : class_lateness[2]) - 1;
       for (int slot = oldest; slot < slot_number; slot++) begin
         int index = ((slot % RING_DEPTH) + RING_DEPTH) % RING_DEPTH;
         if (ring_slot[index] != other.ring_slot[index]) return "ring slot";
-        if (ring_slot[index] == slot) begin
-          if (ring_row[index] != other.ring_row[index]) return "ring row";
-        end
+        if (ring_slot[index] == slot && ring_digest[index] != other.ring_digest[index]) return "ring row";
+      end
+      for (int slot = oldest; slot < slot_number; slot++) begin
+        int index = ((slot % RING_DEPTH) + RING_DEPTH) % RING_DEPTH;
+        if (ring_slot[index] == slot && ring_row[index] != other.ring_row[index]) return "ring row";
       end
       return "";
     endfunction
@@ -411,15 +475,15 @@ package clct_model_pkg;
     // Equal also in what a merge would blur: counts, fill counts and parity flags
     function bit same_detail(clct_model other);
       int oldest = slot_number - 1 - (class_lateness[1] > class_lateness[2] ? class_lateness[1] : class_lateness[2]) - 1;
-      for (int counter = 0; counter < 3; counter++) begin
-        if (!events[counter].same_as(other.events[counter])) return 1'b0;
-      end
       for (int class_index = 1; class_index < CLASSES; class_index++) begin
         if (rows_low[class_index] != other.rows_low[class_index] || rows_high[class_index] != other.rows_high[class_index]) return 1'b0;
       end
       for (int slot = oldest; slot < slot_number; slot++) begin
         int index = ((slot % RING_DEPTH) + RING_DEPTH) % RING_DEPTH;
         if (ring_inject[index] != other.ring_inject[index] || ring_open[index] != other.ring_open[index]) return 1'b0;
+      end
+      for (int counter = 0; counter < 3; counter++) begin
+        if (!events[counter].same_as(other.events[counter])) return 1'b0;
       end
       return 1'b1;
     endfunction
@@ -670,6 +734,7 @@ package clct_model_pkg;
       if (!bist_active) begin
         int index = slot_number % RING_DEPTH;
         ring_row[index]    = row;
+        ring_digest[index] = row_digest(row);
         ring_inject[index] = settings.control[0];
         ring_open[index]   = 1'b0;
         ring_slot[index]   = slot_number;

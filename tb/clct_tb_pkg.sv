@@ -26,9 +26,11 @@ package clct_tb_pkg;
   localparam int EXIT_LATE        = 14;
   localparam int HYPOTHESIS_LIMIT = 1024;
   localparam int PIN_HISTORY      = 256;
-  localparam int MERGE_SLOTS      = 1;
   // Above this many hypotheses, merges blur counts and fill counts into ranges
-  localparam int BLUR_LIMIT       = 16;
+  localparam int BLUR_LIMIT       = 32;
+  // Counter events older than this are folded together, every so many cycles
+  localparam int COMPACT_AGE      = 200;
+  localparam int COMPACT_CYCLES   = 192;
 
   // State of an APB write as the bench saw it
   typedef enum int {
@@ -117,7 +119,6 @@ package clct_tb_pkg;
     // Results
     string         failure;
     bit            trace;
-    int            slots_since_merge;
     int            most_hypotheses;
     int            compared;
     int            compared_nonzero;
@@ -139,7 +140,6 @@ package clct_tb_pkg;
       bist_fall         = -1;
       failure           = "";
       trace             = $test$plusargs("trace");
-      slots_since_merge = 0;
       most_hypotheses   = 1;
       compared          = 0;
       compared_nonzero  = 0;
@@ -270,10 +270,9 @@ package clct_tb_pkg;
             $display("trace slot %0d at %0d: depth %0d cancel %0b expect %08h, %0d hypotheses (%s)", model.slot_number - 1,
                      next_cycle, model.depth, model.expect_cancel[$], model.expect_data[$], hypotheses.size(), hypotheses[0].story);
           end
-          slots_since_merge++;
-          if (slots_since_merge >= MERGE_SLOTS) begin
-            merge();
-            slots_since_merge = 0;
+          merge();
+          if (next_cycle % COMPACT_CYCLES == 0) begin
+            compact();
           end
         end
         next_cycle++;
@@ -419,6 +418,15 @@ package clct_tb_pkg;
       hypothesis.story = {hypothesis.story, $sformatf(", ring from slot at %0d", cycle)};
     endfunction
 
+    // Old counter events of every hypothesis folded together
+    function void compact();
+      foreach (hypotheses[index]) begin
+        for (int counter = 0; counter < 3; counter++) begin
+          hypotheses[index].model.events[counter].compact(clear_last[counter], next_cycle - COMPACT_AGE);
+        end
+      end
+    endfunction
+
     // Drop hypotheses that can no longer differ at the ports
     function void merge();
       clct_hypothesis kept [$];
@@ -431,9 +439,10 @@ package clct_tb_pkg;
           if (kept[other].bist_entered != hypotheses[index].bist_entered) continue;
           if (kept[other].bist_left != hypotheses[index].bist_left) continue;
           if (!same_writes(kept[other], hypotheses[index])) continue;
+          if (!blur && !kept[other].model.same_detail(hypotheses[index].model)) continue;
           begin
             string reason = kept[other].model.difference(hypotheses[index].model);
-            if (reason == "" && (blur || kept[other].model.same_detail(hypotheses[index].model))) begin
+            if (reason == "") begin
               kept[other].model.absorb(hypotheses[index].model);
               twin_found = 1'b1;
               break;
@@ -685,11 +694,6 @@ package clct_tb_pkg;
       bist_fall = cycle;
     endfunction
 
-    function void bist_over();
-      bist_rise = -1;
-      bist_fall = -1;
-    endfunction
-
   endclass
 
   // ==========================================================================
@@ -703,6 +707,19 @@ package clct_tb_pkg;
       for (int layer = 0; layer < LAYERS; layer++) begin
         int strip = key + centre(template_index, layer);
         if (layer_mask[layer] && strip >= 0 && strip < STRIPS) begin
+          row[STRIPS*layer + strip] = 1'b1;
+        end
+      end
+      return row;
+    endfunction
+
+    // Track in all layers that only its own key finds with all six: layers
+    // alternate one half-strip below and above the template's centres
+    static function row_t single_key_track(int key, int template_index);
+      row_t row = '0;
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        int strip = key + centre(template_index, layer) + (layer % 2 == 0 ? -1 : 1);
+        if (strip >= 0 && strip < STRIPS) begin
           row[STRIPS*layer + strip] = 1'b1;
         end
       end

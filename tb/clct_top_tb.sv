@@ -21,6 +21,10 @@ module clct_top_tb;
   localparam int  BIST_TIMEOUT        = 8000;
   localparam int  BIST_PIN_CLEAR      = 12;
   localparam int  LATENCY_LIMIT       = 18;
+  // mbist_en to mbist_done: 2 to 3 synchronizer cycles, 3 entry steps,
+  // 5,120 March operations and the 8-cycle tail, with one cycle of slack
+  localparam int  MARCH_CYCLES_MIN    = 5132;
+  localparam int  MARCH_CYCLES_MAX    = 5135;
   localparam int  WATCHDOG_CYCLES     = 120000;
 
   // ==========================================================================
@@ -109,7 +113,6 @@ module clct_top_tb;
   // Primitive output
   output_state_t output_state     = OUTPUT_RESET;
   int            output_release   = 0;
-  int            primitive_count  = 0;
   int            seen_cycle [$];
   bit [31:0]     seen_data  [$];
 
@@ -320,7 +323,6 @@ module clct_top_tb;
       fail(tracker.failure);
       return;
     end
-    primitive_count++;
     if (prim_data != '0) begin
       seen_cycle.push_back(cycle);
       seen_data.push_back(prim_data);
@@ -489,7 +491,7 @@ module clct_top_tb;
   endtask
 
   // Assert presetn now for its length; the bench's APB master is reset with it
-  task automatic apb_reset_pulse(bit access_after, bit [11:0] address);
+  task automatic apb_reset_pulse();
     presetn    = 1'b0;
     apb_abort  = 1'b1;
     apb_sel    = 1'b0;
@@ -497,12 +499,6 @@ module clct_top_tb;
     repeat (APB_RESET_CYCLES) @(negedge pclk);
     presetn        = 1'b1;
     apb_rise_cycle = cycle;
-    if (access_after) begin
-      bit [31:0] data;
-      bit        error;
-      bit        complete;
-      apb_access(1'b0, address, '0, 1'b1, data, error, complete);
-    end
   endtask
 
   // ==========================================================================
@@ -788,6 +784,9 @@ module clct_top_tb;
     if (!inject) begin
       $display("FIGURE mbist_cycles %0d", figure);
     end
+    if (figure < MARCH_CYCLES_MIN || figure > MARCH_CYCLES_MAX) begin
+      fail($sformatf("mbist_done %0d cycles after mbist_en, expected %0d to %0d", figure, MARCH_CYCLES_MIN, MARCH_CYCLES_MAX));
+    end
     if (mbist_fail !== inject) begin
       fail($sformatf("mbist_fail %b with compare injection %b", mbist_fail, inject));
     end
@@ -1020,6 +1019,49 @@ module clct_top_tb;
       fail("prompt class over its own threshold was dropped");
     end
 
+    // Ties of count broken by template, class and key, in one slice and across slices
+    apb_write_register(ADDRESS_THRESHOLD, 32'h0000_0555);
+    apb_write_register(ADDRESS_LATENESS2, 4);
+    for (int trial = 0; trial < 12; trial++) begin
+      int slice_first = trial % 4;
+      int slice_other = trial < 4 ? slice_first : $urandom_range(0, 3);
+      int key_low     = 32 * slice_other + $urandom_range(3, 10);
+      int key_middle  = 32 * slice_first + $urandom_range(14, 18);
+      int key_high    = 32 * slice_first + $urandom_range(22, 28);
+      int templates   = trial % 3;
+      drain();
+      align_depth(0);
+      push_empty(6);
+      mark = cycle;
+      if (templates == 0) begin
+        // Equal counts and templates: prompt, then delayed 1, then delayed 2
+        push_row(clct_traffic::single_key_track(key_low, 0));
+        push_empty(1);
+        push_row(clct_traffic::single_key_track(key_middle, 0));
+        push_empty(1);
+        push_row(clct_traffic::single_key_track(key_high, 0));
+        push_empty(8);
+        drain();
+        wait_slots(6);
+        if (seen_with(primitive_word(6, 0, 0, key_high), mark, 1'b1, first_cycle) != 1 ||
+            seen_with(primitive_word(6, 0, 1, key_middle), mark, 1'b1, first_cycle) == 0) begin
+          fail($sformatf("class tie in trial %0d did not show", trial));
+        end
+      end
+      else begin
+        // Equal counts in one crossing: lower template first
+        push_row(clct_traffic::single_key_track(key_low, 1) | clct_traffic::single_key_track(key_middle, 0) |
+                 clct_traffic::single_key_track(key_high, templates == 1 ? 0 : 2));
+        push_empty(8);
+        drain();
+        wait_slots(6);
+        if (seen_with(primitive_word(6, 0, 0, key_middle), mark, 1'b1, first_cycle) == 0) begin
+          fail($sformatf("template tie in trial %0d did not show", trial));
+        end
+      end
+    end
+    apb_write_register(ADDRESS_LATENESS2, 3);
+
     // Thresholds 0 and 7
     apb_write_register(ADDRESS_THRESHOLD, 32'h0000_0070);
     stream_tracks = 2;
@@ -1066,24 +1108,33 @@ module clct_top_tb;
     wait_slots(270);
     read_counters();
 
-    // Injected rows read by valid classes
+    // Injected rows read by valid classes; only delayed 1 can match, so that
+    // each injected row shows in the primitives
+    apb_write_register(ADDRESS_THRESHOLD, 32'h0000_0737);
+    apb_write_register(ADDRESS_OFFSET, 32'h0000_0000);
     apb_write_register(ADDRESS_LATENESS1, 8);
     apb_write_register(ADDRESS_LATENESS2, 12);
+    stream_tracks = 3;
+    stream_noise  = 1;
     wait_slots(20);
     apb_write_register(ADDRESS_CONTROL, 32'h0000_0001);
-    wait_slots(20);
+    wait_slots(12);
     apb_write_register(ADDRESS_CONTROL, 32'h0000_0000);
     wait_slots(30);
     read_counters();
     apb_write_register(ADDRESS_PARITY_COUNT, 32'h0000_0001);
     read_counters();
 
-    // Injected rows that one class reads while it is not valid
+    // Injected rows that delayed 1 reads only while it is not valid; only
+    // delayed 2 can match
+    apb_write_register(ADDRESS_THRESHOLD, 32'h0000_0377);
+    apb_write_register(ADDRESS_LATENESS1, 40);
+    wait_slots(50);
     apb_write_register(ADDRESS_CONTROL, 32'h0000_0001);
-    wait_slots(3);
+    wait_slots(6);
     apb_write_register(ADDRESS_CONTROL, 32'h0000_0000);
-    apb_write_register(ADDRESS_LATENESS1, 30);
-    wait_slots(60);
+    apb_write_register(ADDRESS_LATENESS1, 60);
+    wait_slots(80);
     read_counters();
   endtask
 
@@ -1165,7 +1216,7 @@ module clct_top_tb;
           core_reset_start(CORE_RESET_CYCLES);
         end
         if (kind != 0) begin
-          apb_reset_pulse(1'b0, '0);
+          apb_reset_pulse();
         end
       end
     join
@@ -1221,7 +1272,7 @@ module clct_top_tb;
         core_reset_start(CORE_RESET_CYCLES);
       end
       if (kind != 0) begin
-        apb_reset_pulse(1'b0, '0);
+        apb_reset_pulse();
       end
       after_reset(kind, ADDRESS_LATENESS1);
       read_settings();
