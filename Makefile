@@ -14,8 +14,8 @@ BUILD    := $(CURDIR)/build
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth slice-synth slice-place slice-views slice-image top-synth top-place ci-place \
-        check-slice-placed check-top-placed check-slice-floorplan check-top-floorplan clean-slice clean-top
+.PHONY: ci ci-function ci-early all synth slice-synth slice-place slice-cts slice-route slice-final slice-views slice-placed-views slice-image \
+        top-synth top-place ci-place check-slice-placed check-slice-clock check-top-placed check-slice-floorplan check-top-floorplan clean-slice clean-top
 .DELETE_ON_ERROR:
 
 all: top-place
@@ -62,7 +62,7 @@ $(SLICE_STAMPS)/templates: FORCE
 	mkdir -p $(@D)
 	echo $(NUM_TEMPLATES) | cmp -s - $@ || echo $(NUM_TEMPLATES) > $@
 
-$(SLICE_STAMPS)/synth: flow/clct_slice/config.mk $(SLICE_STAMPS)/templates
+$(SLICE_STAMPS)/synth: flow/clct_slice/config.mk flow/clct_slice/synthesis.tcl $(SLICE_STAMPS)/templates
 	mkdir -p $(@D)
 	rm -f $(SLICE_RESULTS)/1_1_yosys_canonicalize.rtlil
 	touch $@
@@ -97,30 +97,88 @@ $(SLICE_WORK)/placed_timing.txt: $(SLICE_RESULTS)/3_place.odb constraints/clct_s
 	    SLOW_LIBS="$(SLICE_LIBS_slow)" $(OPENROAD) scripts/report_placed.tcl > $@ 2>&1
 	grep -A3 "^Mode" $@
 
-# Picture of the placed slice
-PLATFORM_LEFS := $(FLOW_HOME)/platforms/$(PLATFORM)/lef
-slice-image: $(SLICE_WORK)/placed.png
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
 
-$(SLICE_WORK)/placed.png: $(SLICE_RESULTS)/3_place.odb scripts/layout_image.py
+$(SLICE_STAMPS)/cts: flow/clct_slice/clock_taps.tcl flow/clct_slice/clock.tcl
+	mkdir -p $(@D)
+	rm -f $(SLICE_RESULTS)/4_1_cts.odb
+	touch $@
+
+$(SLICE_STAMPS)/route: flow/common/routing.tcl
+	mkdir -p $(@D)
+	rm -f $(SLICE_RESULTS)/5_1_grt.odb
+	touch $@
+
+slice-cts: slice-place $(SLICE_STAMPS)/cts
+	$(SLICE_ORFS) cts
+	$(MAKE) --no-print-directory check-slice-clock CLOCK_DB=$(SLICE_RESULTS)/4_cts.odb
+
+# Global route first: overflow and timing there decide whether the detailed
+# router is started.
+slice-grt: slice-cts $(SLICE_STAMPS)/route
+	$(SLICE_ORFS) grt
+
+slice-route: slice-grt
+	$(SLICE_ORFS) route
+
+slice-final: slice-route
+	$(SLICE_ORFS) finish
+	$(MAKE) --no-print-directory check-slice-clock CLOCK_DB=$(SLICE_RESULTS)/6_final.odb \
+	    CLOCK_SPEF=$(SLICE_RESULTS)/6_final.spef
+	$(MAKE) --no-print-directory $(SLICE_WORK)/routed.png
+
+# Picture of the routed slice
+slice-image: $(SLICE_WORK)/routed.png
+
+$(SLICE_WORK)/routed.png: $(SLICE_RESULTS)/6_final.odb scripts/layout_image.py
 	$(OPENROAD) <(printf 'read_db %s\nwrite_def %s\n' $< $(@:.png=.def))
 	python3 scripts/layout_image.py $(@:.png=.def) $@ $(PLATFORM_LEFS)/sg13g2_tech.lef \
 	    $(PLATFORM_LEFS)/sg13g2_stdcell.lef $(PLATFORM_LEFS)/$(BANK).lef
 
-# Abstract of the placed slice for the top, one corner per session
-SLICE_VIEWS      := $(SLICE_WORK)/views
-SLICE_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/,clct_slice.lef clct_slice_slow.lib clct_slice_fast.lib clct_slice_typ.lib)
-slice-views: slice-place
-	$(MAKE) --no-print-directory $(SLICE_VIEW_FILES)
+# Abstract and Liberty of the placed slice, which the top's synthesis and
+# CI's early run read before the slice is routed
+SLICE_PLACED_VIEWS := $(SLICE_WORK)/placed_views
+slice-placed-views: slice-place
+	$(MAKE) --no-print-directory $(addprefix $(SLICE_PLACED_VIEWS)/,clct_slice.lef clct_slice_slow.lib \
+	    clct_slice_fast.lib clct_slice_typ.lib)
 
-$(SLICE_VIEWS)/clct_slice.lef: $(SLICE_RESULTS)/3_place.odb flow/common/views.tcl
+$(SLICE_PLACED_VIEWS)/clct_slice.lef: $(SLICE_RESULTS)/3_place.odb flow/common/views.tcl
 	mkdir -p $(@D)
 	VIEW_DESIGN=$< VIEW_LEF=$@ $(OPENROAD) flow/common/views.tcl
 
-$(SLICE_VIEWS)/clct_slice_%.lib: $(SLICE_RESULTS)/3_place.odb flow/common/views.tcl constraints/clct_slice/clct_slice.sdc \
-                                  $(BANK_LIBS)
+$(SLICE_PLACED_VIEWS)/clct_slice_%.lib: $(SLICE_RESULTS)/3_place.odb flow/common/views.tcl \
+                                         constraints/clct_slice/clct_slice.sdc $(BANK_LIBS)
 	mkdir -p $(@D)
 	VIEW_DESIGN=$< VIEW_CORNER=$* VIEW_LIB=$@ VIEW_LIBS="$(SLICE_LIBS_$*)" \
 	    VIEW_SDC=constraints/clct_slice/clct_slice.sdc $(OPENROAD) flow/common/views.tcl
+
+# Hand-off views of the routed slice: abstract, one Liberty view a corner,
+# each written in a session of its own, GDS and netlist
+SLICE_VIEWS      := $(SLICE_WORK)/views
+SLICE_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/,clct_slice.lef clct_slice_slow.lib clct_slice_fast.lib clct_slice_typ.lib \
+                                                clct_slice.gds clct_slice.v)
+slice-views: slice-final
+	$(MAKE) --no-print-directory $(SLICE_VIEW_FILES)
+
+$(SLICE_VIEWS)/clct_slice.lef: $(SLICE_RESULTS)/6_final.odb flow/common/views.tcl
+	mkdir -p $(@D)
+	VIEW_DESIGN=$< VIEW_LEF=$@ $(OPENROAD) flow/common/views.tcl
+
+$(SLICE_VIEWS)/clct_slice_%.lib: $(SLICE_RESULTS)/6_final.odb flow/common/views.tcl constraints/clct_slice/clct_slice.sdc \
+                                  $(BANK_LIBS)
+	mkdir -p $(@D)
+	VIEW_DESIGN=$< VIEW_CORNER=$* VIEW_LIB=$@ VIEW_LIBS="$(SLICE_LIBS_$*)" VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	    VIEW_SDC=constraints/clct_slice/clct_slice.sdc $(OPENROAD) flow/common/views.tcl
+
+$(SLICE_VIEWS)/clct_slice.gds: $(SLICE_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(SLICE_VIEWS)/clct_slice.v: $(SLICE_RESULTS)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
 
 clean-slice:
 	rm -rf $(SLICE_WORK)
@@ -134,11 +192,11 @@ TOP_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/clct_top/base
 TOP_REPORTS := $(TOP_WORK)/reports/$(PLATFORM)/clct_top/base
 TOP_STAMPS  := $(TOP_WORK)/stamps
 TOP_ORFS     = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/clct_top/config.mk WORK_HOME=$(TOP_WORK) \
-               KIT_VIEWS=$(KIT_VIEWS) SLICE_VIEWS=$(SLICE_VIEWS)
+               KIT_VIEWS=$(KIT_VIEWS) SLICE_VIEWS=$(SLICE_PLACED_VIEWS)
 TOP_STAGES  := $(addprefix $(TOP_STAMPS)/,synth sdc floorplan place)
-TOP_LIBS_slow := $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SLICE_VIEWS)/clct_slice_slow.lib
+TOP_LIBS_slow := $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SLICE_PLACED_VIEWS)/clct_slice_slow.lib
 
-$(TOP_STAMPS)/synth: flow/clct_top/config.mk $(SLICE_VIEWS)/clct_slice_slow.lib
+$(TOP_STAMPS)/synth: flow/clct_top/config.mk flow/clct_top/synthesis.tcl $(SLICE_PLACED_VIEWS)/clct_slice_slow.lib
 	mkdir -p $(@D)
 	rm -f $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil
 	touch $@
@@ -149,7 +207,7 @@ $(TOP_STAMPS)/sdc: constraints/clct_top/clct_top.sdc
 	touch $@
 
 $(TOP_STAMPS)/floorplan: flow/clct_top/setup.tcl flow/common/scan_swap.tcl flow/common/tracks.tcl \
-                         flow/common/routing.tcl $(SLICE_VIEWS)/clct_slice.lef
+                         flow/common/routing.tcl $(SLICE_PLACED_VIEWS)/clct_slice.lef
 	mkdir -p $(@D)
 	rm -f $(TOP_RESULTS)/2_1_floorplan.odb
 	touch $@
@@ -159,7 +217,7 @@ $(TOP_STAMPS)/place: flow/clct_top/placement.tcl flow/common/scan_stitch.tcl flo
 	rm -f $(TOP_RESULTS)/3_3_place_gp.odb
 	touch $@
 
-top-synth: slice-views $(TOP_STAGES)
+top-synth: slice-placed-views $(TOP_STAGES)
 	$(TOP_ORFS) synth
 	python3 scripts/count_cells.py $(TOP_REPORTS)/synth_stat.txt clct_top | tee $(TOP_WORK)/cells.txt
 
@@ -192,6 +250,20 @@ check-top-placed:
 	    SLOW_LIBS="$(TOP_LIBS_slow)" $(OPENROAD) scripts/check_placed.tcl || exit 1; \
 	done 2>&1 | tee $(TOP_WORK)/check_placed.txt
 
+# Bank clock advance at both corners in every mode
+CLOCK_DB   ?= $(SLICE_RESULTS)/4_cts.odb
+CLOCK_SPEF ?=
+check-slice-clock:
+	for corner in slow fast; do \
+	    libs="$(SLICE_LIBS_slow)"; \
+	    if [ $$corner = fast ]; then libs="$(SLICE_LIBS_fast)"; fi; \
+	    for mode in func mbist shift; do \
+	        CORNER=$$corner SIGNOFF_MODE=$$mode CHECK_DB=$(CLOCK_DB) SPEF=$(CLOCK_SPEF) FLOW_HOME=$(FLOW_HOME) \
+	        CORNER_LIBS="$$libs" LEVEL_SDC=constraints/clct_slice/clct_slice.sdc \
+	        $(OPENROAD) scripts/check_bank_clock.tcl || exit 1; \
+	    done; \
+	done 2>&1 | tee $(SLICE_WORK)/check_bank_clock.txt
+
 # Floorplan, pin and scan targets of a level
 check-slice-floorplan:
 	LEVEL=clct_slice START_DB=$(SLICE_RESULTS)/2_floorplan.odb PLACED_DB=$(SLICE_RESULTS)/3_place.odb \
@@ -204,5 +276,24 @@ check-top-floorplan:
 # The slice through global placement, as CI runs it
 ci-place: slice-place
 	$(MAKE) --no-print-directory check-slice-placed check-slice-floorplan
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Lock, RTL bench and mutants of each level, the slice through placement with
+# its own checks, and each level's constraints held to the limits early
+CI_OUT := $(BUILD)/ci
+SIGNOFF_CI := signoff run -j $(NUM_CORES)
+
+ci: ci-function ci-place ci-early
+
+ci-function:
+	$(SIGNOFF_CI) signoff/clct_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/clct_top
+	$(SIGNOFF_CI) signoff/clct_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/clct_slice
+
+ci-early: ci-place top-synth
+	$(SIGNOFF_CI) signoff/clct_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out $(CI_OUT)/clct_slice.early
+	$(SIGNOFF_CI) signoff/clct_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/clct_top.early
 
 FORCE:

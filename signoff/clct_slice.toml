@@ -5,16 +5,9 @@ include = "signoff/clct_slice.limits.toml"
 design  = "designs/clct_slice.json"
 
 [files]
-synth = "build/clct_slice/results/ihp-sg13g2/clct_slice/base/1_synth.v"
+synth = "build/clct_slice/results/ihp-sg13g2/clct_slice/base/1_2_yosys.v"
 odb   = "build/clct_slice/results/ihp-sg13g2/clct_slice/base/6_final.odb"
 gds   = "build/clct_slice/results/ihp-sg13g2/clct_slice/base/6_final.gds"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-# ============================================================================
-# Modes
-# ============================================================================
 
 [[mode]]
 name = "func"
@@ -27,3 +20,14 @@ sdc  = ["constraints/clct_slice/clct_slice.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/clct_slice/clct_slice.sdc"]
+
+[[timing.port]]
+name       = "*"
+input_pct  = [0.0, 35.0]
+output_pct = [0.0, 35.0]
+driver     = "sg13g2_buf_4"
+load_ff    = 10
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib  = { slow = "build/kit/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", fast = "build/kit/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib", typical = "build/kit/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib" }

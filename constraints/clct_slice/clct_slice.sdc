@@ -42,14 +42,18 @@ set_timing_derate -late  -net_delay  1.05
 # Drivers and loads
 # ============================================================================
 
-# The hand-off views leave the clock port undriven, because write_timing_model
-# would count its driver into every arc of the view.
-if {[info exists ::abstract_views]} {
-    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
-} else {
+# The hand-off views leave every port undriven, because write_timing_model
+# would count the driver into every arc of the view.
+if {![info exists ::abstract_views]} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
 set_load 0.010 [all_outputs]
+
+# Data-path slew
+# The Liberty limit of 2.5 ns let x1 gates drive the long nets from the
+# channels round the banks to the core region with 2 ns of delay each, which
+# no repair then took up. Clock paths keep the Liberty limit.
+set_max_transition -data_path 1.0 [get_clocks clk]
 
 # ============================================================================
 # Case analysis

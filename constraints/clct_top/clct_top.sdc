@@ -62,6 +62,29 @@ if {$test_mode_value ne "free"} {
 # mbist_en is a static level for the whole run: 1 in mbist, 0 in the other modes
 set_case_analysis $mbist_en_value [get_ports mbist_en]
 
+# Slice outputs tied low
+# With three or four templates a key, bit 2 of each candidate's template index
+# is always 0. The slice ties it low, so its timing view has no arc to that
+# pin and the top register behind it would count as unconstrained. A view
+# without any arc (the slice's ports alone, before it is laid out) is left
+# as it is, and any other output without an arc is an error in the view.
+set slice_outputs [get_pins -quiet -of_objects [get_cells -quiet u_slice*] -filter "direction == output"]
+set tied_outputs  {}
+foreach pin $slice_outputs {
+    if {[llength [get_timing_edges -to $pin]] == 0} {
+        lappend tied_outputs $pin
+    }
+}
+if {[llength $tied_outputs] < [llength $slice_outputs]} {
+    foreach pin $tied_outputs {
+        if {![string match {*/cand_*\[9\]} [get_full_name $pin]]} {
+            error "clct_top.sdc: slice output [get_full_name $pin] has no timing arc"
+        }
+        # Template index bit 2, tied low in the slice
+        set_case_analysis 0 $pin
+    }
+}
+
 # ============================================================================
 # Core clock interfaces
 # ============================================================================

@@ -44,6 +44,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # ============================================================================
 
 export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_CANONICALIZE_TCL = $(SLICE_FLOW)/synthesis.tcl
 export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8316
 export REMOVE_ABC_BUFFERS     = 1
@@ -74,3 +75,26 @@ export PLACE_DENSITY         = 0.60
 
 # Four chains of at most 1,000 flops, all on clk
 export SCAN_CHAINS = clk 0 4
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The kit's fanout limit of 8 binds clock nets too. The banks' clock pins
+# leave the register tree before it is built and are tapped ahead of it
+# afterwards, and timing is repaired once the SDC has read the tree.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export PRE_CTS_TCL            = $(SLICE_FLOW)/clock_taps.tcl
+export POST_CTS_TCL           = $(SLICE_FLOW)/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC              = $(SDC_FILE)
+export SETUP_SLACK_MARGIN     = 0.05
+export HOLD_SLACK_MARGIN      = 0.05
+
+# ============================================================================
+# Routing and finishing
+# ============================================================================
+
+# Filler only: decap cells are not used.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

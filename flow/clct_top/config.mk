@@ -40,6 +40,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # ============================================================================
 
 export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synthesis.tcl
 export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8316
 export REMOVE_ABC_BUFFERS     = 1

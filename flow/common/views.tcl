@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# views.tcl  Abstract LEF or one-corner Liberty of a placed block
+# views.tcl  Abstract LEF or one-corner Liberty of a block
 # ----------------------------------------------------------------------------
 
 # A Liberty view is written with its own corner loaded alone. With several
@@ -21,9 +21,14 @@ if {[info exists ::env(VIEW_LEF)]} {
 
 # Timing model
 # Mode "flow" keeps the test pins free, so the view has the arcs of every
-# mode, and the SDC leaves the clock port undriven for it.
+# mode, and the SDC leaves the ports undriven for it. A routed block is
+# timed through its built tree with its extracted parasitics, so that the
+# arcs carry the tree's insertion delay.
 set ::abstract_views    1
 set ::env(SIGNOFF_MODE) flow
+if {[info exists ::env(VIEW_SPEF)]} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(VIEW_SDC)
 
 # The top applies its own derates and uncertainty to the view's arcs.
@@ -31,7 +36,11 @@ set_timing_derate -early 1.0
 set_timing_derate -late  1.0
 set_clock_uncertainty 0.0 [all_clocks]
 
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)]} {
+    read_spef $::env(VIEW_SPEF)
+} else {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$::env(VIEW_CORNER) -cell_name $design $::env(VIEW_LIB)
