@@ -1,0 +1,91 @@
+..
+   ----------------------------------------------------------------------------
+   README.rst  Table of layout and verification runs
+   ----------------------------------------------------------------------------
+
+====
+Runs
+====
+
+1 Table of runs
+===============
+
+Each row below is one run of the flow, named by its record. Slack figures are
+in nanoseconds at the slow corner in ``func`` mode with 5% OCV and 250 ps setup
+uncertainty. Before the clock tree, clocks are ideal and wires are estimated
+from placement, and the SRAM timing views are the kit's, so every slack is an
+estimate until extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells (mapped)
+     - Area or utilization
+   * - trial1
+     - clct_slice
+     - 0b73e46, NUM_TEMPLATES 5
+     - detailed placement
+     - +0.703
+     - 0.000
+     - not timed
+     - none at a trial global route
+     - not run
+     - 20,615
+     - 53.9% at the start, core 964.8 x 1,784 um
+   * - trial1
+     - clct_top
+     - 0b73e46, NUM_TEMPLATES 5
+     - detailed placement
+     - -0.051
+     - -0.051
+     - not timed
+     - none at a trial global route
+     - not run
+     - 6,722
+     - channels 29.8 to 30.2 um
+
+2 Sizing
+========
+
+The first synthesis of the slice was run at every legal template count, each
+with the same RTL and flow. The counts below leave out the synthesis buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - NUM_TEMPLATES
+     - Cells per slice
+     - Flops per slice
+     - Cells in all (four slices and the top's 6,722)
+   * - 3
+     - 17,213
+     - 2,310
+     - 75,574
+   * - 4
+     - 18,512
+     - 2,330
+     - 80,770
+   * - 5
+     - 20,615
+     - 2,424
+     - 89,182
+   * - 6
+     - 21,826
+     - 2,436
+     - 94,026
+   * - 7
+     - 22,819
+     - 2,448
+     - 98,198
+
+Three templates come nearest the specification's 17,000 cells a slice, so
+``NUM_TEMPLATES`` is 3 from then on. The records are in ``trial1.rst``.

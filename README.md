@@ -1,0 +1,82 @@
+<!-- ------------------------------------------------------------------------
+     README.md  TROUTDALE-CLCT block repository
+     ------------------------------------------------------------------------ -->
+
+# TROUTDALE-CLCT
+
+TROUTDALE-CLCT is the cathode-strip trigger core of one muon endcap chamber, in
+IHP SG13G2 at 120.24 MHz. In every 25 ns bunch crossing it takes the six layers
+of 128 half-strip comparator hits from the link deserializer, keeps 512
+crossings of history in sixteen 512x64 SRAM banks, searches a prompt and two
+delayed speed classes for track patterns, and returns the best two 16-bit
+trigger primitives. Four hardened slices (`clct_slice`) stand in a row along
+the north of the block and the top logic (`clct_top`) in a band along the
+south, with both wide interfaces on the south edge.
+
+![Placed slice: four banks in one column, the core region between the pairs](doc/images/clct_slice_placed.png)
+
+**Status.** The design is not signed off. The RTL, reference model and
+testbench are complete at full size and both levels are placed on their
+designed floorplans. The clock tree, routing, GDS and the sign-off runs of the
+layout are the next work, so every layout figure below is an estimate from
+placement. RTL freeze has not been declared.
+
+## Targets and results
+
+The table below compares the specification's targets with what has been
+measured. The RTL figures come from the bench on commit f9d9e4a, the layout
+figures from run trial1 (`runs/trial1.rst`, commit 0b73e46, five templates)
+unless the row names run trial2.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock, slow corner, setup | 8.3166 ns, WNS >= 0 | slice +0.703 ns, top -0.051 ns at placement | trial1 |
+| Throughput | 3 cycles an evaluation | 3.000 | bench `test=workload` |
+| Prompt latency | 18 cycles | 15 (depth 2) | bench `test=workload` |
+| Memory BIST, March C- on 16 banks | 6,000 cycles | 5,135 | bench `test=mbist` |
+| Slice cells at first synthesis | about 17,000 | 17,278 (`NUM_TEMPLATES` = 3) | trial2 synthesis |
+| Top's own cells | about 11,000 | 6,724 | trial2 synthesis |
+| Slice starting utilization | 54% | 53.9% | trial1 |
+| Channels between slices | 40 um at most | 29.8 to 30.2 um | trial1 |
+| Scan chain length | 1,100 flops | 606 (slice), 763 (top `clk`), 87 (`pclk`) | trial1 |
+| Functional macro path slack | 0.4 ns | +0.703 ns before the clock advance (estimate) | trial1 |
+| Hold at fast, IR drop, DRC, LVS, flat timing | see the specification | not run | |
+
+## Layout
+
+| Path | Content |
+|---|---|
+| `rtl/` | SystemVerilog RTL: `top/`, `slice/` and `common/` wrappers |
+| `model/`, `tb/` | reference model and the self-checking top-level testbench |
+| `constraints/` | one SDC per level; `SIGNOFF_MODE` selects `func`, `mbist` or `shift` |
+| `flow/` | Tcl flow per level on OpenROAD-flow-scripts, shared hooks in `flow/common` |
+| `scripts/` | the project's own checks and report helpers |
+| `signoff/`, `designs/` | sign-off configuration and design descriptions |
+| `doc/` | specification, interface, review table and integration notes |
+| `runs/` | the table of runs and a record of each run that decided something |
+
+## Tools
+
+The flow needs the tools installed on the project's machines: the `signoff`
+command, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
+`read_slang`, Verilator, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. The
+SRAM views and models are read from the kit in place.
+
+## Use
+
+| Command | Result |
+|---|---|
+| `make ci` | the test command: lock, design, bench and mutants of both levels, the slice through placement with the floorplan and constraint checks, and early sign-off of both levels |
+| `make slice-place`, `make top-place` | synthesis, floorplan, grid and placement of a level |
+| `make slice-views` | abstract LEF and Liberty of the slice for the top |
+| `signoff run signoff/clct_slice.toml` | the sign-off run of a level |
+
+`.ci/run` calls `make ci`. `build/` is the work folder of every target and is
+not committed.
+
+## Open items
+
+Open items are listed in `signoff/pending`. The main ones are the clock tree
+with the macro clock advance, routing, GDS, the hand-off views, the sign-off
+runs of the layout, flat timing across both levels, the scan shift and
+four-state simulations, and coverage.
