@@ -14,7 +14,7 @@ BUILD    := $(CURDIR)/build
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
 
-.PHONY: ci ci-function ci-early all synth slice-synth slice-place slice-cts slice-route slice-final slice-views slice-placed-views slice-image \
+.PHONY: ci ci-function ci-early all synth slice-synth slice-place slice-cts slice-grt slice-route slice-final slice-views slice-placed-views slice-image \
         top-synth top-place ci-place check-slice-placed check-slice-clock check-top-placed check-slice-floorplan check-top-floorplan clean-slice clean-top
 .DELETE_ON_ERROR:
 

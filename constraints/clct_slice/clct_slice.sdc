@@ -49,12 +49,6 @@ if {![info exists ::abstract_views]} {
 }
 set_load 0.010 [all_outputs]
 
-# Data-path slew
-# The Liberty limit of 2.5 ns let x1 gates drive the long nets from the
-# channels round the banks to the core region with 2 ns of delay each, which
-# no repair then took up. Clock paths keep the Liberty limit.
-set_max_transition -data_path 1.0 [get_clocks clk]
-
 # ============================================================================
 # Case analysis
 # ============================================================================
