@@ -52,6 +52,28 @@ estimate until extraction.
      - not run
      - 6,722
      - channels 29.8 to 30.2 um
+   * - trial2
+     - clct_slice
+     - e0b2126, NUM_TEMPLATES 3
+     - detailed placement
+     - +0.211
+     - 0.000
+     - not timed
+     - none
+     - not run
+     - 17,278
+     - 54.0% at the start
+   * - trial2
+     - clct_slice
+     - e0b2126, NUM_TEMPLATES 3
+     - GDS (flow's final report)
+     - -1.147
+     - -31.8
+     - +0.097 at fast
+     - 0 at every global route
+     - 0 (router)
+     - 17,278
+     - 57.0% at the end, 23,099 instances
 
 2 Sizing
 ========
@@ -88,4 +110,4 @@ with the same RTL and flow. The counts below leave out the synthesis buffers.
      - 98,198
 
 Three templates come nearest the specification's 17,000 cells a slice, so
-``NUM_TEMPLATES`` is 3 from then on. The records are in ``trial1.rst``.
+``NUM_TEMPLATES`` is 3 from then on. The records are in ``trial1.rst`` and ``trial2.rst``.

@@ -31,3 +31,18 @@ load_ff    = 10
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 lib  = { slow = "build/kit/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", fast = "build/kit/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib", typical = "build/kit/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib" }
+
+# ============================================================================
+# Netlist
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by the flow after placement; the RTL declares the ports only"
+
+[[allow]]
+what   = "constant_output"
+names  = ["cand_best[9]", "cand_second[9]"]
+reason = "bit 2 of the template index is always 0 with NUM_TEMPLATES at 3"
