@@ -87,8 +87,23 @@ slew to 1.0 ns (the limit then also binds clock paths, so the clock-pin slew is
 measured on the final layout by the project's own check), and keep the parity
 and read-row logic of each channel next to its banks.
 
+Sign-off run
+============
+
+A whole ``signoff run`` of this slice (6 cores) read the layout with its own
+extraction. It confirms the setup miss and finds it larger: -1.877 ns at the
+slow corner in ``func`` and ``mbist`` (184 of 5,437 endpoints), from a bank 1
+read register to its BIST fail bit. Hold passes at every corner and mode. The
+electrical check finds 139 pins over the slew limit at the slow corner (worst
+3.54 ns against 2.51) and 30 over the capacitance limit (worst 396 fF against
+300), on the same long nets. The random comparison of the final netlist with
+the RTL reports 961 of 2,433 registers as different, while the gate-level bench
+passes on that netlist, which is not yet explained. Placement, grid, routing,
+antennas, power, IR drop, LVS, crossings, structure and equivalence pass, as
+do the bench, coverage and mutants.
+
 What was not run
 ================
 
-No whole sign-off run of the routed slice had been made when this record was
-written, and the top was not taken past placement against the routed slice.
+The top was not taken past placement against the routed slice, and flat timing
+across both levels was not run.

@@ -21,8 +21,8 @@ The placed slice (run trial1). The routed slice of run trial2 is in
 **Status.** The design is not signed off. The RTL, reference model and
 testbench are complete at full size and pass every bench run. Both levels are
 placed on their designed floorplans, and the slice is routed to a GDS with no
-router violation, but it misses setup at the slow corner by 1.147 ns in the
-flow's own report (run trial2). The top has not been routed, and no whole
+router violation, but it misses setup at the slow corner by 1.877 ns in its
+sign-off run (run trial2). The top has not been routed, and no whole
 sign-off run of a layout has passed. RTL freeze has not been declared.
 
 ## Targets and results
@@ -35,8 +35,8 @@ the kit's SRAM timing views.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, setup | 8.3166 ns, WNS >= 0 | slice -1.147 ns routed (flow report), top -0.051 ns at placement | trial2, trial1 |
-| Hold, fast corner | >= 0 | slice +0.097 ns routed (flow report) | trial2 |
+| Core clock, slow corner, setup | 8.3166 ns, WNS >= 0 | slice -1.877 ns routed and extracted (sign-off run), top -0.051 ns at placement | trial2, trial1 |
+| Hold, every corner and mode | >= 0 | slice met in the sign-off run | trial2 |
 | Throughput | 3 cycles an evaluation | 3.000 | bench `test=workload` |
 | Prompt latency | 18 cycles | 15 (depth 2) | bench `test=workload` |
 | Memory BIST, March C- on 16 banks | 6,000 cycles | 5,135 | bench `test=mbist` |
@@ -48,7 +48,8 @@ the kit's SRAM timing views.
 | Bank clock advance | >= 0.85 ns slow, >= 0.35 ns fast | 1.112 ns slow, 0.453 ns fast | trial2, `make check-slice-clock` |
 | Functional macro path slack | 0.4 ns | not measured on the routed slice yet | |
 | Coverage of lines and branches | 90% | 100% and 99.3% | `signoff --only coverage` |
-| IR drop, DRC deck, LVS, flat timing, scan shift and four-state simulations | see the specification | not run | |
+| Slice sign-off checks other than timing | see `signoff help checks` | LVS, IR drop, grid, routing, antennas, gate simulation, crossings and equivalence pass; slew and capacitance miss | trial2 |
+| Flat timing, scan shift and four-state simulations | see the specification | not run | |
 
 ## Layout
 
