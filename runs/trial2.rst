@@ -98,7 +98,8 @@ electrical check finds 139 pins over the slew limit at the slow corner (worst
 3.54 ns against 2.51) and 30 over the capacitance limit (worst 396 fF against
 300), on the same long nets. The random comparison of the final netlist with
 the RTL reports 961 of 2,433 registers as different, while the gate-level bench
-passes on that netlist, which is not yet explained. Placement, grid, routing,
+passes on that netlist, which is not yet explained. The kit's DRC deck finds nothing (28 minutes for the whole run, density not
+checked, the banks as black boxes). Placement, grid, routing,
 antennas, power, IR drop, LVS, crossings, structure and equivalence pass, as
 do the bench, coverage and mutants.
 

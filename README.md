@@ -48,7 +48,7 @@ the kit's SRAM timing views.
 | Bank clock advance | >= 0.85 ns slow, >= 0.35 ns fast | 1.112 ns slow, 0.453 ns fast | trial2, `make check-slice-clock` |
 | Functional macro path slack | 0.4 ns | not measured on the routed slice yet | |
 | Coverage of lines and branches | 90% | 100% and 99.3% | `signoff --only coverage` |
-| Slice sign-off checks other than timing | see `signoff help checks` | LVS, IR drop, grid, routing, antennas, gate simulation, crossings and equivalence pass; slew and capacitance miss | trial2 |
+| Slice sign-off checks other than timing | see `signoff help checks` | DRC (the kit's deck, without density), LVS, IR drop, grid, routing, antennas, gate simulation, crossings and equivalence pass; slew and capacitance miss | trial2 |
 | Flat timing, scan shift and four-state simulations | see the specification | not run | |
 
 ## Layout
