@@ -73,3 +73,10 @@ The table below lists them as the check printed them.
 The line numbers are those of the RTL at that commit. The engine survivors
 need a bench case in which two templates of one key tie on count in different
 classes, and the sorter survivors need more keys with equal scores.
+
+A later bench (the commit that follows this record's) adds sort ties on count,
+template, class and key in every group of eight keys of every slice. With it
+the top's mutant run leaves four survivors: draws 12 (``win_phase`` reset),
+100 (``test_mode`` at the slice reset), 110 (``TAIL``) and 111
+(``state == IDLE``). None of the four shows at the ports from a start of zeros.
+The slice's mutant run has not been repeated with that bench.

@@ -585,6 +585,9 @@ module clct_top_tb;
     if (^{error, read_data} === 1'bx) begin
       fail($sformatf("APB response unknown at %03h", address));
     end
+    if (write && read_data != '0) begin
+      fail($sformatf("write of %03h returned apb_rdata %08h", address, read_data));
+    end
     if (error && read_data != '0) begin
       fail($sformatf("read data %08h with PSLVERR at %03h", read_data, address));
     end
@@ -774,6 +777,9 @@ module clct_top_tb;
     wait_cycles(1000);
     expect_status(4'b1001, 4'b1011, "during March");
     apb_read_register(ADDRESS_BIST_FAIL_MAP, data);
+    if (data != '0) begin
+      fail($sformatf("BIST_FAIL_MAP %08h during March", data));
+    end
     while (bist_done_cycle < 0) begin
       @(posedge clk);
       if (cycle - bist_rise_cycle > BIST_TIMEOUT) begin
@@ -791,7 +797,7 @@ module clct_top_tb;
       fail($sformatf("mbist_fail %b with compare injection %b", mbist_fail, inject));
     end
     wait_cycles(20);
-    expect_status({1'b1, inject, 2'b10}, 4'b1110, "after March");
+    expect_status({1'b1, inject, 2'b10}, 4'b1111, "after March");
     apb_read_register(ADDRESS_BIST_FAIL_MAP, data);
     if (data != (inject ? 32'h0000_FFFF : 32'h0000_0000)) begin
       fail($sformatf("BIST_FAIL_MAP %08h with compare injection %b", data, inject));
@@ -809,6 +815,10 @@ module clct_top_tb;
     $display("primitives resumed %0d cycles after mbist_en fell", cycle - bist_fall_cycle);
     wait_cycles(30);
     expect_status(4'b0000, 4'b1111, "after BIST exit");
+    apb_read_register(ADDRESS_BIST_FAIL_MAP, data);
+    if (data != (inject ? 32'h0000_FFFF : 32'h0000_0000)) begin
+      fail($sformatf("BIST_FAIL_MAP %08h after the exit with compare injection %b", data, inject));
+    end
     bist_rise_cycle = -1;
     bist_fall_cycle = -1;
   endtask
@@ -1019,45 +1029,56 @@ module clct_top_tb;
       fail("prompt class over its own threshold was dropped");
     end
 
-    // Ties of count broken by template, class and key, in one slice and across slices
+    // Ties of count broken by template, class and key, the better candidates on
+    // higher keys. Three classes per trial meet each merge of the sorters with a
+    // tie in its first and in its second place; two templates in one crossing
+    // stand apart enough that their half-strips make no third candidate.
     apb_write_register(ADDRESS_THRESHOLD, 32'h0000_0555);
     apb_write_register(ADDRESS_LATENESS2, 4);
-    for (int trial = 0; trial < 12; trial++) begin
-      int slice_first = trial % 4;
-      int slice_other = trial < 4 ? slice_first : $urandom_range(0, 3);
-      int key_low     = 32 * slice_other + $urandom_range(3, 10);
-      int key_middle  = 32 * slice_first + $urandom_range(14, 18);
-      int key_high    = 32 * slice_first + $urandom_range(22, 28);
-      int templates   = trial % 3;
+    for (int trial = 0; trial < 68; trial++) begin
+      int   pattern = trial % 4;
+      int   base    = 8 * (1 + trial / 4);
+      int   key_best;
+      int   key_second;
+      int   key_third;
+      row_t rows [3];
+      if (trial >= 60) begin
+        base = 8 * $urandom_range(1, 15);
+      end
+      key_best   = pattern == 0 ? base + 3 : pattern == 1 ? base + 4 : base + 5;
+      key_second = pattern == 0 ? base + 6 : pattern == 1 ? base + 1 : base + 1;
+      key_third  = pattern == 0 ? base     : base + 7;
+      while (trial >= 60 && (key_second == base + 1 || (key_second > key_best - 8 && key_second < key_best + 8))) begin
+        key_second = 8 * $urandom_range(0, 15) + 3;
+      end
+      for (int index = 0; index < 3; index++) begin
+        rows[index] = '0;
+      end
+      if (pattern < 2) begin
+        // Prompt, delayed 1 and delayed 2, all template 0
+        rows[2] = clct_traffic::single_key_track(key_best, 0);
+        rows[1] = clct_traffic::single_key_track(key_second, 0);
+        rows[0] = clct_traffic::single_key_track(key_third, 0);
+      end
+      else begin
+        // Template 0 above template 1 or 2 in one crossing
+        rows[2] = clct_traffic::single_key_track(key_best, 0) | clct_traffic::single_key_track(key_second, pattern - 1);
+      end
       drain();
       align_depth(0);
       push_empty(6);
       mark = cycle;
-      if (templates == 0) begin
-        // Equal counts and templates: prompt, then delayed 1, then delayed 2
-        push_row(clct_traffic::single_key_track(key_low, 0));
-        push_empty(1);
-        push_row(clct_traffic::single_key_track(key_middle, 0));
-        push_empty(1);
-        push_row(clct_traffic::single_key_track(key_high, 0));
-        push_empty(8);
-        drain();
-        wait_slots(6);
-        if (seen_with(primitive_word(6, 0, 0, key_high), mark, 1'b1, first_cycle) != 1 ||
-            seen_with(primitive_word(6, 0, 1, key_middle), mark, 1'b1, first_cycle) == 0) begin
-          fail($sformatf("class tie in trial %0d did not show", trial));
-        end
-      end
-      else begin
-        // Equal counts in one crossing: lower template first
-        push_row(clct_traffic::single_key_track(key_low, 1) | clct_traffic::single_key_track(key_middle, 0) |
-                 clct_traffic::single_key_track(key_high, templates == 1 ? 0 : 2));
-        push_empty(8);
-        drain();
-        wait_slots(6);
-        if (seen_with(primitive_word(6, 0, 0, key_middle), mark, 1'b1, first_cycle) == 0) begin
-          fail($sformatf("template tie in trial %0d did not show", trial));
-        end
+      push_row(rows[0]);
+      push_empty(1);
+      push_row(rows[1]);
+      push_empty(1);
+      push_row(rows[2]);
+      push_empty(8);
+      drain();
+      wait_slots(6);
+      if (seen_with(primitive_word(6, 0, 0, key_best), mark, 1'b1, first_cycle) == 0 ||
+          seen_with(primitive_word(6, pattern < 2 ? 0 : pattern - 1, pattern < 2 ? 1 : 0, key_second), mark, 1'b1, first_cycle) == 0) begin
+        fail($sformatf("the tie of trial %0d (keys %0d, %0d and %0d) did not show", trial, key_best, key_second, key_third));
       end
     end
     apb_write_register(ADDRESS_LATENESS2, 3);
