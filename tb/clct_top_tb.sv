@@ -9,23 +9,30 @@ module clct_top_tb;
   // ==========================================================================
   // Bench constants
   // ==========================================================================
-  localparam real PCLK_PERIOD         = 20.0;
-  localparam real PCLK_START          = 3.1;
-  localparam int  CORE_RESET_CYCLES   = 8;
-  localparam int  APB_RESET_CYCLES    = 4;
-  localparam int  APB_TIMEOUT         = 200;
-  localparam int  APB_QUIET           = 30;
-  localparam int  FIRST_PRIMITIVE_MIN = 8;
-  localparam int  FIRST_PRIMITIVE_MAX = 40;
-  localparam int  RESUME_MAX          = 80;
-  localparam int  BIST_TIMEOUT        = 8000;
-  localparam int  BIST_PIN_CLEAR      = 12;
-  localparam int  LATENCY_LIMIT       = 18;
+  localparam real PCLK_PERIOD            = 20.0;
+  localparam real PCLK_START             = 3.1;
+  localparam int  CORE_RESET_CYCLES      = 8;
+  localparam int  APB_RESET_CYCLES       = 4;
+  localparam int  APB_TIMEOUT            = 200;
+  localparam int  APB_QUIET              = 30;
+  // First prim_valid after the rst_n release: slot 0 starts in the cycle in
+  // which the top leaves reset, and its pulse comes 14 cycles later. The
+  // synchronizer adds 2 edges, or 3 when it resolves late; test_mode adds none.
+  localparam int  FIRST_PRIMITIVE_DIRECT = 14;
+  localparam int  FIRST_PRIMITIVE_SYNCED = 16;
+  localparam int  RESUME_MAX             = 80;
+  localparam int  BIST_TIMEOUT           = 8000;
+  localparam int  BIST_PIN_CLEAR         = 12;
+  localparam int  LATENCY_LIMIT          = 18;
+  // Primitives of the four crossings of a tie pair, from the pin cycle of its
+  // first word at depth 0
+  localparam int  TIE_FIRST              = 15;
+  localparam int  TIE_LAST               = 24;
   // mbist_en to mbist_done: 2 to 3 synchronizer cycles, 3 entry steps,
   // 5,120 March operations and the 8-cycle tail, with one cycle of slack
-  localparam int  MARCH_CYCLES_MIN    = 5132;
-  localparam int  MARCH_CYCLES_MAX    = 5135;
-  localparam int  WATCHDOG_CYCLES     = 120000;
+  localparam int  MARCH_CYCLES_MIN       = 5132;
+  localparam int  MARCH_CYCLES_MAX       = 5135;
+  localparam int  WATCHDOG_CYCLES        = 120000;
 
   // ==========================================================================
   // Ports of the design
@@ -108,6 +115,7 @@ module clct_top_tb;
   int            core_rise_cycle  = -1000;
   int            apb_rise_cycle   = -1000;
   int            core_resets      = 0;
+  bit            release_direct   = 1'b0;
   bit            apb_abort        = 1'b0;
 
   // Primitive output
@@ -132,6 +140,9 @@ module clct_top_tb;
   int            bist_fall_cycle  = -1;
   int            bist_done_cycle  = -1;
   int            bist_idle_since  = 0;
+  int            bist_rise_at     = -1;
+  int            bist_fall_at     = -1;
+  int            bist_figure      = -1;
 
   // Stream of random crossings
   bit            stream_on        = 1'b0;
@@ -206,9 +217,24 @@ module clct_top_tb;
         rst_n           = 1'b1;
         core_rise_cycle = cycle;
         output_release  = cycle;
+        release_direct  = test_mode;
         output_state    = OUTPUT_WAIT;
         tracker.core_release(cycle);
       end
+    end
+
+    // mbist_en edges at their cycles, so that their distance to mbist_done is exact
+    if (cycle == bist_rise_at) begin
+      bist_done_cycle = -1;
+      bist_fall_cycle = -1;
+      bist_rise_cycle = cycle;
+      mbist_en        = 1'b1;
+      tracker.bist_entry(cycle);
+    end
+    if (cycle == bist_fall_at) begin
+      bist_fall_cycle = cycle;
+      mbist_en        = 1'b0;
+      tracker.bist_exit(cycle);
     end
 
     check_outputs();
@@ -240,6 +266,8 @@ module clct_top_tb;
   end
 
   function automatic void check_outputs();
+    int first_earliest = release_direct ? FIRST_PRIMITIVE_DIRECT : FIRST_PRIMITIVE_SYNCED;
+    int first_latest   = release_direct ? FIRST_PRIMITIVE_DIRECT : FIRST_PRIMITIVE_SYNCED + 1;
     case (output_state)
       OUTPUT_RESET: begin
         if (cycle >= core_fall_cycle + 2 && (prim_valid !== 1'b0 || prim_data !== '0)) begin
@@ -249,8 +277,9 @@ module clct_top_tb;
 
       OUTPUT_WAIT: begin
         if (prim_valid === 1'b1) begin
-          if (cycle - output_release < FIRST_PRIMITIVE_MIN) begin
-            fail($sformatf("prim_valid %0d cycles after the core reset release", cycle - output_release));
+          if (cycle - output_release < first_earliest || cycle - output_release > first_latest) begin
+            fail($sformatf("first prim_valid %0d cycles after the core reset release, expected %0d to %0d",
+                           cycle - output_release, first_earliest, first_latest));
           end
           tracker.lock_phase(cycle);
           output_state = OUTPUT_RUN;
@@ -260,7 +289,7 @@ module clct_top_tb;
         else if (prim_data !== '0) begin
           fail($sformatf("prim_data %08h without prim_valid at cycle %0d", prim_data, cycle));
         end
-        else if (cycle - output_release > FIRST_PRIMITIVE_MAX) begin
+        else if (cycle - output_release > first_latest) begin
           fail("no prim_valid after the core reset release");
         end
       end
@@ -463,6 +492,20 @@ module clct_top_tb;
           if (first_cycle < 0) begin
             first_cycle = seen_cycle[index];
           end
+        end
+      end
+    end
+    return total;
+  endfunction
+
+  // Primitives equal to a value between two cycles
+  function automatic int seen_within(bit [15:0] value, int first, int last);
+    int total = 0;
+    foreach (seen_cycle[index]) begin
+      if (seen_cycle[index] < first || seen_cycle[index] > last) continue;
+      for (int half = 0; half < 2; half++) begin
+        if (seen_data[index][16*half +: 16] == value) begin
+          total++;
         end
       end
     end
@@ -760,19 +803,25 @@ module clct_top_tb;
   endtask
 
   // ==========================================================================
-  // test=mbist: March C- in mid-traffic, with and without compare injection
+  // test=mbist: March C- in mid-traffic, with and without compare injection,
+  // and stopped early
   // ==========================================================================
+  // Schedules mbist_en to rise and to fall so many cycles from now (-1: not),
+  // and returns once both edges are at the pin
+  task automatic bist_edges(int rise_in, int fall_in);
+    bist_rise_at = rise_in < 0 ? -1 : cycle + rise_in;
+    bist_fall_at = fall_in < 0 ? -1 : cycle + fall_in;
+    while (cycle < bist_rise_at || cycle < bist_fall_at) begin
+      @(posedge clk);
+    end
+  endtask
+
   task automatic bist_run(bit inject);
     bit [31:0] data;
     int        figure;
 
     // Entry in mid-traffic
-    @(negedge clk);
-    bist_done_cycle = -1;
-    bist_fall_cycle = -1;
-    bist_rise_cycle = cycle;
-    mbist_en        = 1'b1;
-    tracker.bist_entry(cycle);
+    bist_edges(1, -1);
 
     wait_cycles(1000);
     expect_status(4'b1001, 4'b1011, "during March");
@@ -790,6 +839,7 @@ module clct_top_tb;
     if (!inject) begin
       $display("FIGURE mbist_cycles %0d", figure);
     end
+    bist_figure = figure;
     if (figure < MARCH_CYCLES_MIN || figure > MARCH_CYCLES_MAX) begin
       fail($sformatf("mbist_done %0d cycles after mbist_en, expected %0d to %0d", figure, MARCH_CYCLES_MIN, MARCH_CYCLES_MAX));
     end
@@ -805,10 +855,7 @@ module clct_top_tb;
 
     // Exit in mid-traffic
     wait_cycles(37);
-    @(negedge clk);
-    bist_fall_cycle = cycle;
-    mbist_en        = 1'b0;
-    tracker.bist_exit(cycle);
+    bist_edges(-1, 1);
     while (output_state != OUTPUT_RUN) begin
       @(posedge clk);
     end
@@ -818,6 +865,32 @@ module clct_top_tb;
     apb_read_register(ADDRESS_BIST_FAIL_MAP, data);
     if (data != (inject ? 32'h0000_FFFF : 32'h0000_0000)) begin
       fail($sformatf("BIST_FAIL_MAP %08h after the exit with compare injection %b", data, inject));
+    end
+    bist_rise_cycle = -1;
+    bist_fall_cycle = -1;
+  endtask
+
+  // mbist_en falls length cycles after it rose, before mbist_done: the
+  // controller runs the exit steps, no result appears and the primitives resume
+  task automatic bist_abort(int length);
+    bit [31:0] data;
+    bist_rise_at = cycle + 1;
+    bist_fall_at = bist_rise_at + length;
+    while (cycle < bist_fall_at + BIST_PIN_CLEAR + 8) begin
+      @(posedge clk);
+      if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
+        fail($sformatf("mbist_done %b mbist_fail %b at cycle %0d in a BIST stopped %0d cycles after entry",
+                       mbist_done, mbist_fail, cycle, length));
+      end
+    end
+    while (output_state != OUTPUT_RUN) begin
+      @(posedge clk);
+    end
+    wait_cycles(30);
+    expect_status(4'b0000, 4'b1111, "after a BIST stopped early");
+    apb_read_register(ADDRESS_BIST_FAIL_MAP, data);
+    if (data != '0) begin
+      fail($sformatf("BIST_FAIL_MAP %08h after a BIST stopped %0d cycles after entry", data, length));
     end
     bist_rise_cycle = -1;
     bist_fall_cycle = -1;
@@ -833,6 +906,16 @@ module clct_top_tb;
     expect_status(4'b0000, 4'b1111, "before BIST");
     bist_run(1'b0);
     wait_slots(60);
+
+    // Stopped in the entry steps, in March, and in the last tail cycle, whose
+    // exit takes the edge that mbist_done would have risen on. A full test
+    // follows, which must take its whole length.
+    bist_abort(2);
+    wait_slots(20);
+    bist_abort(2000);
+    wait_slots(20);
+    bist_abort(bist_figure - 3);
+    wait_slots(20);
     apb_write_register(ADDRESS_CONTROL, 32'h0000_0002);
     bist_run(1'b1);
     apb_write_register(ADDRESS_CONTROL, 32'h0000_0000);
@@ -992,6 +1075,9 @@ module clct_top_tb;
     int mark;
     int first_cycle;
     bit [31:0] data;
+    int tie_first  [] = '{0, 1, 0, 1, 2};
+    int tie_second [] = '{1, 2, 0, 1, 2};
+    int tie_pin    [$];
 
     bring_up();
     apb_write_register(ADDRESS_LATENESS1, 2);
@@ -1081,6 +1167,39 @@ module clct_top_tb;
         fail($sformatf("the tie of trial %0d (keys %0d, %0d and %0d) did not show", trial, key_best, key_second, key_third));
       end
     end
+
+    // Ties on count between the classes of one key, at every key that a track
+    // in all six layers can reach. Template a in one crossing and template b in
+    // the next meet as prompt against delayed 1 and as delayed 1 against
+    // delayed 2: a lower template wins from the later class, and on an equal
+    // template the earlier class stays.
+    apb_write_register(ADDRESS_LATENESS1, 1);
+    apb_write_register(ADDRESS_LATENESS2, 2);
+    drain();
+    align_depth(0);
+    push_empty(6);
+    for (int key = 2; key < STRIPS - 2; key++) begin
+      foreach (tie_first[pair]) begin
+        tie_pin.push_back(next_pin());
+        push_row(clct_traffic::single_key_track(key, tie_first[pair]));
+        push_row(clct_traffic::single_key_track(key, tie_second[pair]));
+        push_empty(2);
+      end
+    end
+    push_empty(8);
+    drain();
+    wait_slots(6);
+    for (int key = 2; key < STRIPS - 2; key++) begin
+      foreach (tie_first[pair]) begin
+        int first_pin = tie_pin[0];
+        tie_pin.delete(0);
+        if (seen_within(primitive_word(6, tie_first[pair], 1, key), first_pin + TIE_FIRST, first_pin + TIE_LAST) == 0 ||
+            seen_within(primitive_word(6, tie_first[pair], 2, key), first_pin + TIE_FIRST, first_pin + TIE_LAST) == 0) begin
+          fail($sformatf("templates %0d and %0d of two classes did not meet at key %0d", tie_first[pair], tie_second[pair], key));
+        end
+      end
+    end
+    apb_write_register(ADDRESS_LATENESS1, 2);
     apb_write_register(ADDRESS_LATENESS2, 3);
 
     // Thresholds 0 and 7
@@ -1221,7 +1340,8 @@ module clct_top_tb;
   endtask
 
   // ==========================================================================
-  // test=resets: each reset alone and together, in each cycle of a transfer
+  // test=resets: each reset alone and together, in each cycle of a transfer,
+  // and with test_mode high
   // ==========================================================================
   // kind 0: rst_n, 1: presetn, 2: both
   task automatic reset_in_transfer(int kind, int at_cycle, bit [11:0] address, bit [31:0] value);
@@ -1330,6 +1450,33 @@ module clct_top_tb;
     wait_cycles(40);
     read_settings();
     read_counters();
+    wait_slots(20);
+
+    // Each reset alone and both with test_mode high, so that the pins drive the
+    // resets directly and the slices leave reset with the top. test_mode
+    // changes only while rst_n is low.
+    for (int kind = 0; kind < 3; kind++) begin
+      random_settings(10);
+      wait_slots(10);
+      @(negedge pclk);
+      #1;
+      if (kind != 1) begin
+        core_reset_start(CORE_RESET_CYCLES);
+        test_mode = 1'b1;
+      end
+      if (kind != 0) begin
+        apb_reset_pulse();
+      end
+      after_reset(kind, ADDRESS_LATENESS2);
+      read_settings();
+      read_counters();
+      wait_slots(20);
+    end
+    @(negedge clk);
+    core_reset_start(CORE_RESET_CYCLES);
+    test_mode = 1'b0;
+    wait_core_release();
+    wait_running();
     wait_slots(20);
   endtask
 
