@@ -14,7 +14,7 @@ BUILD    := $(CURDIR)/build
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
 
-.PHONY: ci ci-function ci-early all synth slice-synth slice-place slice-cts slice-grt slice-route slice-final slice-views slice-placed-views slice-image \
+.PHONY: ci ci-function ci-early all synth slice-synth slice-place slice-cts slice-grt slice-route slice-final slice-eco slice-views slice-placed-views slice-image \
         top-synth top-place ci-place check-slice-placed check-slice-clock check-top-placed check-slice-floorplan check-top-floorplan clean-slice clean-top
 .DELETE_ON_ERROR:
 
@@ -72,13 +72,14 @@ $(SLICE_STAMPS)/sdc: constraints/clct_slice/clct_slice.sdc
 	if [ -f $(SLICE_RESULTS)/1_2_yosys.sdc ]; then cp $< $(SLICE_RESULTS)/1_2_yosys.sdc; fi
 	touch $@
 
-$(SLICE_STAMPS)/floorplan: flow/clct_slice/setup.tcl flow/common/scan_swap.tcl flow/common/tracks.tcl \
-                           flow/common/routing.tcl
+$(SLICE_STAMPS)/floorplan: flow/clct_slice/setup.tcl flow/clct_slice/floorplan.tcl flow/clct_slice/pdn.tcl \
+                           flow/common/scan_swap.tcl flow/common/tracks.tcl flow/common/routing.tcl
 	mkdir -p $(@D)
 	rm -f $(SLICE_RESULTS)/2_1_floorplan.odb
 	touch $@
 
-$(SLICE_STAMPS)/place: flow/clct_slice/placement.tcl flow/common/scan_stitch.tcl flow/common/supplies.tcl
+$(SLICE_STAMPS)/place: flow/clct_slice/placement.tcl flow/clct_slice/channel_pull.tcl \
+                       flow/common/scan_stitch.tcl flow/common/supplies.tcl
 	mkdir -p $(@D)
 	rm -f $(SLICE_RESULTS)/3_3_place_gp.odb
 	touch $@
@@ -101,12 +102,12 @@ $(SLICE_WORK)/placed_timing.txt: $(SLICE_RESULTS)/3_place.odb constraints/clct_s
 # Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
 
-$(SLICE_STAMPS)/cts: flow/clct_slice/clock_taps.tcl flow/clct_slice/clock.tcl
+$(SLICE_STAMPS)/cts: flow/clct_slice/clock_taps.tcl flow/clct_slice/clock.tcl flow/common/corner_rc.tcl
 	mkdir -p $(@D)
 	rm -f $(SLICE_RESULTS)/4_1_cts.odb
 	touch $@
 
-$(SLICE_STAMPS)/route: flow/common/routing.tcl
+$(SLICE_STAMPS)/route: flow/common/routing.tcl flow/common/route_repair.tcl
 	mkdir -p $(@D)
 	rm -f $(SLICE_RESULTS)/5_1_grt.odb
 	touch $@
@@ -127,12 +128,41 @@ slice-final: slice-route
 	$(SLICE_ORFS) finish
 	$(MAKE) --no-print-directory check-slice-clock CLOCK_DB=$(SLICE_RESULTS)/6_final.odb \
 	    CLOCK_SPEF=$(SLICE_RESULTS)/6_final.spef
+
+# ----------------------------------------------------------------------------
+# Timing repair on the routed slice
+# ----------------------------------------------------------------------------
+
+# The routed slice is repaired against its own extraction at sign-off's
+# corner capacitance, and finished again as the flow variant "eco", which
+# the sign-off configuration reads.
+SLICE_ECO         := $(SLICE_WORK)/results/$(PLATFORM)/clct_slice/eco
+SLICE_ECO_REPORTS := $(SLICE_WORK)/reports/$(PLATFORM)/clct_slice/eco
+
+$(SLICE_ECO)/5_eco_in.odb: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef
+	mkdir -p $(@D)
+	cp $(SLICE_RESULTS)/6_final.odb $@
+	cp $(SLICE_RESULTS)/6_final.sdc $(@:.odb=.sdc)
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(SLICE_RESULTS)/6_final.spef > $(SLICE_ECO)/eco_slow.spef
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(SLICE_RESULTS)/6_final.spef > $(SLICE_ECO)/eco_fast.spef
+	grep -q '^\*C_UNIT 1.12 PF' $(SLICE_ECO)/eco_slow.spef
+	grep -q '^\*C_UNIT 0.88 PF' $(SLICE_ECO)/eco_fast.spef
+
+$(SLICE_ECO)/6_1_fill.odb: $(SLICE_ECO)/5_eco_in.odb flow/common/eco.tcl flow/common/corner_rc.tcl
+	$(SLICE_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	    ECO_SPEF_SLOW=$(SLICE_ECO)/eco_slow.spef ECO_SPEF_FAST=$(SLICE_ECO)/eco_fast.spef run
+	test -f $@
+
+slice-eco: slice-final
+	$(MAKE) --no-print-directory $(SLICE_ECO)/6_1_fill.odb
+	$(SLICE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(MAKE) --no-print-directory check-slice-clock CLOCK_DB=$(SLICE_ECO)/6_final.odb CLOCK_SPEF=$(SLICE_ECO)/6_final.spef
 	$(MAKE) --no-print-directory $(SLICE_WORK)/routed.png
 
 # Picture of the routed slice
 slice-image: $(SLICE_WORK)/routed.png
 
-$(SLICE_WORK)/routed.png: $(SLICE_RESULTS)/6_final.odb scripts/layout_image.py
+$(SLICE_WORK)/routed.png: $(SLICE_ECO)/6_final.odb scripts/layout_image.py
 	$(OPENROAD) <(printf 'read_db %s\nwrite_def %s\n' $< $(@:.png=.def))
 	python3 scripts/layout_image.py $(@:.png=.def) $@ $(PLATFORM_LEFS)/sg13g2_tech.lef \
 	    $(PLATFORM_LEFS)/sg13g2_stdcell.lef $(PLATFORM_LEFS)/$(BANK).lef
@@ -158,27 +188,37 @@ $(SLICE_PLACED_VIEWS)/clct_slice_%.lib: $(SLICE_RESULTS)/3_place.odb flow/common
 # each written in a session of its own, GDS and netlist
 SLICE_VIEWS      := $(SLICE_WORK)/views
 SLICE_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/,clct_slice.lef clct_slice_slow.lib clct_slice_fast.lib clct_slice_typ.lib \
-                                                clct_slice.gds clct_slice.v)
-slice-views: slice-final
+                                                clct_slice.gds clct_slice.v clct_slice.spef \
+                                                clct_slice_func.sdc clct_slice_mbist.sdc clct_slice_shift.sdc)
+slice-views: slice-eco
 	$(MAKE) --no-print-directory $(SLICE_VIEW_FILES)
 
-$(SLICE_VIEWS)/clct_slice.lef: $(SLICE_RESULTS)/6_final.odb flow/common/views.tcl
+$(SLICE_VIEWS)/clct_slice.lef: $(SLICE_ECO)/6_final.odb flow/common/views.tcl
 	mkdir -p $(@D)
 	VIEW_DESIGN=$< VIEW_LEF=$@ $(OPENROAD) flow/common/views.tcl
 
-$(SLICE_VIEWS)/clct_slice_%.lib: $(SLICE_RESULTS)/6_final.odb flow/common/views.tcl constraints/clct_slice/clct_slice.sdc \
+$(SLICE_VIEWS)/clct_slice_%.lib: $(SLICE_ECO)/6_final.odb flow/common/views.tcl constraints/clct_slice/clct_slice.sdc \
                                   $(BANK_LIBS)
 	mkdir -p $(@D)
-	VIEW_DESIGN=$< VIEW_CORNER=$* VIEW_LIB=$@ VIEW_LIBS="$(SLICE_LIBS_$*)" VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	VIEW_DESIGN=$< VIEW_CORNER=$* VIEW_LIB=$@ VIEW_LIBS="$(SLICE_LIBS_$*)" VIEW_SPEF=$(SLICE_ECO)/6_final.spef \
 	    VIEW_SDC=constraints/clct_slice/clct_slice.sdc $(OPENROAD) flow/common/views.tcl
 
-$(SLICE_VIEWS)/clct_slice.gds: $(SLICE_RESULTS)/6_final.gds
+$(SLICE_VIEWS)/clct_slice.gds: $(SLICE_ECO)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(SLICE_VIEWS)/clct_slice.v: $(SLICE_RESULTS)/6_final.v
+$(SLICE_VIEWS)/clct_slice.v: $(SLICE_ECO)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
+
+$(SLICE_VIEWS)/clct_slice.spef: $(SLICE_ECO)/6_final.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(SLICE_VIEWS)/clct_slice_%.sdc: $(SLICE_ECO)/6_final.odb flow/common/views.tcl constraints/clct_slice/clct_slice.sdc
+	mkdir -p $(@D)
+	VIEW_DESIGN=$< SIGNOFF_MODE=$* VIEW_LIBS="$(SLICE_LIBS_slow)" VIEW_SDC=constraints/clct_slice/clct_slice.sdc VIEW_SDC_OUT=$@ \
+	    $(OPENROAD) flow/common/views.tcl
 
 clean-slice:
 	rm -rf $(SLICE_WORK)
@@ -196,6 +236,8 @@ TOP_ORFS     = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/clct_top/config.mk WORK_HOME
 TOP_STAGES  := $(addprefix $(TOP_STAMPS)/,synth sdc floorplan place)
 TOP_LIBS_slow := $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SLICE_PLACED_VIEWS)/clct_slice_slow.lib
 
+.PHONY: top-cts top-grt top-route top-final top-image top-views check-tm2-spacing check-ir-split
+
 $(TOP_STAMPS)/synth: flow/clct_top/config.mk flow/clct_top/synthesis.tcl $(SLICE_PLACED_VIEWS)/clct_slice_slow.lib
 	mkdir -p $(@D)
 	rm -f $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil
@@ -206,8 +248,9 @@ $(TOP_STAMPS)/sdc: constraints/clct_top/clct_top.sdc
 	if [ -f $(TOP_RESULTS)/1_2_yosys.sdc ]; then cp $< $(TOP_RESULTS)/1_2_yosys.sdc; fi
 	touch $@
 
-$(TOP_STAMPS)/floorplan: flow/clct_top/setup.tcl flow/common/scan_swap.tcl flow/common/tracks.tcl \
-                         flow/common/routing.tcl $(SLICE_PLACED_VIEWS)/clct_slice.lef
+$(TOP_STAMPS)/floorplan: flow/clct_top/setup.tcl flow/clct_top/floorplan.tcl flow/clct_top/pdn.tcl \
+                         flow/common/scan_swap.tcl flow/common/tracks.tcl flow/common/routing.tcl \
+                         $(SLICE_PLACED_VIEWS)/clct_slice.lef
 	mkdir -p $(@D)
 	rm -f $(TOP_RESULTS)/2_1_floorplan.odb
 	touch $@
@@ -229,6 +272,133 @@ $(TOP_WORK)/placed_timing.txt: $(TOP_RESULTS)/3_place.odb constraints/clct_top/c
 	SIGNOFF_MODE=func PLACED_DB=$< LEVEL_SDC=constraints/clct_top/clct_top.sdc \
 	    SLOW_LIBS="$(TOP_LIBS_slow)" $(OPENROAD) scripts/report_placed.tcl > $@ 2>&1
 	grep -A3 "^Mode" $@
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+
+# From the clock tree on, the top reads the routed slice's views, and its
+# register tree waits one slice insertion delay behind the slice clock pins.
+TOP_INSERTION   := $(TOP_WORK)/slice_insertion.txt
+TOP_LAYOUT_ORFS  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/clct_top/config.mk WORK_HOME=$(TOP_WORK) \
+                   KIT_VIEWS=$(KIT_VIEWS) SLICE_VIEWS=$(SLICE_VIEWS) SLICE_INSERTION=$(TOP_INSERTION)
+TOP_LAYOUT_LIBS_slow := $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SLICE_VIEWS)/clct_slice_slow.lib
+TOP_LAYOUT_LIBS_fast := $(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SLICE_VIEWS)/clct_slice_fast.lib
+TOP_LAYOUT_LIBS_typ  := $(PLATFORM_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib  $(SLICE_VIEWS)/clct_slice_typ.lib
+
+# Mean register arrival of the routed slice at each corner, one a session
+$(TOP_INSERTION): $(SLICE_ECO)/6_final.odb $(SLICE_ECO)/6_final.spef flow/clct_top/slice_insertion.tcl \
+                  constraints/clct_slice/clct_slice.sdc $(BANK_LIBS)
+	mkdir -p $(@D)
+	for corner in slow fast; do \
+	    libs="$(SLICE_LIBS_slow)"; \
+	    if [ $$corner = fast ]; then libs="$(SLICE_LIBS_fast)"; fi; \
+	    SIGNOFF_MODE=func CORNER=$$corner CORNER_LIBS="$$libs" SLICE_DB=$(SLICE_ECO)/6_final.odb \
+	        SLICE_SPEF=$(SLICE_ECO)/6_final.spef SLICE_SDC=constraints/clct_slice/clct_slice.sdc \
+	        $(OPENROAD) flow/clct_top/slice_insertion.tcl | grep -E "^$$corner " || exit 1; \
+	done > $@
+	cat $@
+
+# Slice clock pins against the top registers' mean arrival at both corners
+# of a database: $(1) the database, $(2) its parasitics or nothing
+TOP_CLOCK_ARRIVAL = for corner in slow fast; do \
+	    libs="$(TOP_LAYOUT_LIBS_slow)"; \
+	    if [ $$corner = fast ]; then libs="$(TOP_LAYOUT_LIBS_fast)"; fi; \
+	    SIGNOFF_MODE=func CORNER=$$corner CORNER_LIBS="$$libs" CHECK_DB=$(1) SPEF=$(2) FLOW_HOME=$(FLOW_HOME) \
+	        LEVEL_SDC=constraints/clct_top/clct_top.sdc SLICE_INSERTION=$(TOP_INSERTION) \
+	        $(OPENROAD) flow/clct_top/clock_arrival.tcl || exit 1; \
+	done 2>&1 | tee $(TOP_WORK)/clock_arrival.txt
+
+$(TOP_STAMPS)/cts: flow/clct_top/clock_taps.tcl flow/clct_top/clock.tcl $(TOP_INSERTION)
+	mkdir -p $(@D)
+	rm -f $(TOP_RESULTS)/4_1_cts.odb
+	touch $@
+
+$(TOP_STAMPS)/route: flow/clct_top/global_route.tcl flow/clct_top/slice_diodes.tcl flow/common/routing.tcl \
+                     flow/common/route_repair.tcl
+	mkdir -p $(@D)
+	rm -f $(TOP_RESULTS)/5_1_grt.odb
+	touch $@
+
+top-cts: top-place slice-views $(TOP_STAMPS)/cts
+	$(TOP_LAYOUT_ORFS) cts
+	$(call TOP_CLOCK_ARRIVAL,$(TOP_RESULTS)/4_cts.odb,)
+
+# Global route first: overflow and timing there decide whether the detailed
+# router is started.
+top-grt: top-cts $(TOP_STAMPS)/route
+	$(TOP_LAYOUT_ORFS) grt
+
+top-route: top-grt
+	$(TOP_LAYOUT_ORFS) route
+
+top-final: top-route
+	$(TOP_LAYOUT_ORFS) finish
+	$(call TOP_CLOCK_ARRIVAL,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef)
+	$(MAKE) --no-print-directory $(TOP_WORK)/routed.png
+
+# Picture of the routed top
+TOP_LEFS := $(FLOW_HOME)/platforms/$(PLATFORM)/lef
+top-image: $(TOP_WORK)/routed.png
+
+$(TOP_WORK)/routed.png: $(TOP_RESULTS)/6_final.odb scripts/layout_image.py $(SLICE_VIEWS)/clct_slice.lef
+	$(OPENROAD) <(printf 'read_db %s\nwrite_def %s\n' $< $(@:.png=.def))
+	python3 scripts/layout_image.py $(@:.png=.def) $@ $(TOP_LEFS)/sg13g2_tech.lef \
+	    $(TOP_LEFS)/sg13g2_stdcell.lef $(abspath $(SLICE_VIEWS))/clct_slice.lef
+
+# Hand-off views of the routed top: abstract, one Liberty view a corner,
+# each written in a session of its own, GDS, netlist, parasitics and the
+# constraints of every mode
+TOP_VIEWS      := $(TOP_WORK)/views
+TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,clct_top.lef clct_top_slow.lib clct_top_fast.lib clct_top_typ.lib \
+                                            clct_top.gds clct_top.v clct_top.spef clct_top.sdc)
+top-views: top-final
+	$(MAKE) --no-print-directory $(TOP_VIEW_FILES)
+
+$(TOP_VIEWS)/clct_top.lef: $(TOP_RESULTS)/6_final.odb flow/common/views.tcl
+	mkdir -p $(@D)
+	VIEW_DESIGN=$< VIEW_LEF=$@ $(OPENROAD) flow/common/views.tcl
+
+$(TOP_VIEWS)/clct_top_%.lib: $(TOP_RESULTS)/6_final.odb flow/common/views.tcl constraints/clct_top/clct_top.sdc \
+                              $(SLICE_VIEWS)/clct_slice_%.lib
+	mkdir -p $(@D)
+	VIEW_DESIGN=$< VIEW_CORNER=$* VIEW_LIB=$@ VIEW_LIBS="$(TOP_LAYOUT_LIBS_$*)" VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    VIEW_SDC=constraints/clct_top/clct_top.sdc $(OPENROAD) flow/common/views.tcl
+
+$(TOP_VIEWS)/clct_top.gds: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_VIEWS)/clct_top.v: $(TOP_RESULTS)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_VIEWS)/clct_top.spef: $(TOP_RESULTS)/6_final.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_VIEWS)/clct_top.sdc: constraints/clct_top/clct_top.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Checks of the routed top
+# ----------------------------------------------------------------------------
+
+# TopMetal2 wide-line spacing (TM2.bR) of the final GDS
+TM2_GDS  ?= $(TOP_RESULTS)/6_final.gds
+TM2_CELL ?= clct_top
+check-tm2-spacing:
+	python3 scripts/check_tm2_spacing.py $(TM2_GDS) $(TM2_CELL)
+
+# Static IR drop of each rail, shared between the slice and the top sign-off runs
+IR_SLICE_REPORT ?= $(BUILD)/signoff/clct_slice/report.json
+IR_TOP_REPORT   ?= $(BUILD)/signoff/clct_top/report.json
+IR_LEVEL_LIMIT  ?= 1.5
+IR_TOTAL_LIMIT  ?= 3.0
+check-ir-split:
+	python3 scripts/ir_split.py $(IR_SLICE_REPORT) $(IR_TOP_REPORT) \
+	    --level-limit $(IR_LEVEL_LIMIT) --total-limit $(IR_TOTAL_LIMIT)
 
 clean-top:
 	rm -rf $(TOP_WORK)
@@ -297,3 +467,36 @@ ci-early: ci-place top-synth
 	$(SIGNOFF_CI) signoff/clct_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/clct_top.early
 
 FORCE:
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+# Read last, since their rules name the paths and libraries set above
+include mk/simulation.mk
+include mk/timing.mk
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Both levels rebuilt to GDS with their hand-off views, the sign-off command
+# run on each, then the project's own checks. A failing step does not stop
+# the others, and the target fails at the end if any step failed.
+SIGNOFF_RUN := signoff run -j $(NUM_CORES) --record
+OWN_CHECKS  := check-slice-floorplan check-macro-slack scan-shift-slice four-state check-top-floorplan \
+               scan-shift-top bist-netlist flat-timing check-tm2-spacing check-ir-split
+
+.PHONY: views signoff
+views: slice-views top-views
+
+signoff: views
+	status=0; \
+	$(SIGNOFF_RUN) signoff/clct_slice.toml || status=1; \
+	$(SIGNOFF_RUN) signoff/clct_top.toml || status=1; \
+	$(MAKE) --no-print-directory check-slice-clock CLOCK_DB=$(SLICE_ECO)/6_final.odb \
+	    CLOCK_SPEF=$(SLICE_ECO)/6_final.spef || { echo "FAIL check-slice-clock"; status=1; }; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status

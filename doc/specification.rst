@@ -476,6 +476,15 @@ and Metal4. At the track pitch of 0.48 um each strip gives about 188 tracks a
 layer, so the two strips give 752 tracks on the two layers, against a vertical
 demand of about 500 to 550. Their mouths must not be filled with logic.
 
+Each channel is 140 um tall between its banks. About 410 nets leave channel A
+for the core region, and every one of them runs along the channel to a side
+strip on Metal3 or Metal5, which give about 3.7 tracks an um of channel height
+after the global routing adjustments. The 125 um left between the two halos
+then gives about 460 tracks, where a 100 um channel gave 310 and overflowed at
+global route. The channel's registers and the gates fed by them alone (parity,
+BIST compare) are moved into the channel after global placement, because the
+placer's wire model does not see the route round the bank.
+
 The slice size is derived in the table below. Utilization counts the macros.
 
 =====================================  ============================

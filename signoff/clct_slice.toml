@@ -6,8 +6,8 @@ design  = "designs/clct_slice.json"
 
 [files]
 synth = "build/clct_slice/results/ihp-sg13g2/clct_slice/base/1_2_yosys.v"
-odb   = "build/clct_slice/results/ihp-sg13g2/clct_slice/base/6_final.odb"
-gds   = "build/clct_slice/results/ihp-sg13g2/clct_slice/base/6_final.gds"
+odb   = "build/clct_slice/results/ihp-sg13g2/clct_slice/eco/6_final.odb"
+gds   = "build/clct_slice/results/ihp-sg13g2/clct_slice/eco/6_final.gds"
 
 [[mode]]
 name = "func"

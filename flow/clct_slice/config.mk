@@ -4,7 +4,7 @@
 
 SLICE_FLOW   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(SLICE_FLOW)/../..)
-COMMON_FLOW  := $(PROJECT_ROOT)/flow/common
+export COMMON_FLOW := $(PROJECT_ROOT)/flow/common
 
 # ============================================================================
 # Design
@@ -69,7 +69,7 @@ export MAX_ROUTING_LAYER = Metal5
 # ============================================================================
 
 export PRE_GLOBAL_PLACE_TCL  = $(SLICE_FLOW)/placement.tcl
-export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/channel_pull.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/supplies.tcl
 export PLACE_DENSITY         = 0.60
 
@@ -89,12 +89,19 @@ export PRE_CTS_TCL            = $(SLICE_FLOW)/clock_taps.tcl
 export POST_CTS_TCL           = $(SLICE_FLOW)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC              = $(SDC_FILE)
-export SETUP_SLACK_MARGIN     = 0.05
+export SETUP_SLACK_MARGIN     = 0.10
 export HOLD_SLACK_MARGIN      = 0.05
 
 # ============================================================================
 # Routing and finishing
 # ============================================================================
+
+# Repair keeps slews to half the kit's limit and loads to 80% of it. The
+# first routed slice had nets of 2.5 ns slew that repair left alone, and
+# sign-off read them 0.7 ns slower than the flow did.
+export SLEW_MARGIN           = 50
+export CAP_MARGIN            = 20
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/route_repair.tcl
 
 # Filler only: decap cells are not used.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

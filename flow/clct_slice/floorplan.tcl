@@ -3,8 +3,11 @@
 # ----------------------------------------------------------------------------
 
 # Column heights and placement grid, in um
+# About 410 nets leave channel A for the core region, all of them along the
+# channel to a side strip on Metal3 and Metal5, about 3.7 tracks an um after
+# the routing adjustments. A 100 um channel overflowed there at global route.
 set port_strip 50.0
-set channel    100.0
+set channel    140.0
 set site_width 0.48
 set row_height 3.78
 

@@ -25,6 +25,7 @@ export SIGNOFF_MODE  = flow
 # project Makefile.
 SLICE_VIEWS ?= $(PROJECT_ROOT)/build/clct_slice/views
 export ADDITIONAL_LEFS      = $(SLICE_VIEWS)/clct_slice.lef
+export ADDITIONAL_GDS       = $(SLICE_VIEWS)/clct_slice.gds
 export ADDITIONAL_LIBS      = $(SLICE_VIEWS)/clct_slice_typ.lib
 export ADDITIONAL_TYP_LIBS  = $(SLICE_VIEWS)/clct_slice_typ.lib
 export ADDITIONAL_SLOW_LIBS = $(SLICE_VIEWS)/clct_slice_slow.lib
@@ -71,3 +72,38 @@ export PLACE_DENSITY         = 0.60
 
 # Three chains of the top's own clk flops and one of the APB slave on pclk
 export SCAN_CHAINS = clk 16 3 pclk 19 1
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The kit's fanout limit of 8 binds clock nets too. The slice clock pins
+# leave the register tree before it is built. Afterwards their own trunk is
+# driven from the port, the register tree gets the slices' insertion delay at
+# its root, and timing is repaired once the SDC has read the tree.
+SLICE_INSERTION ?= $(PROJECT_ROOT)/build/clct_top/slice_insertion.txt
+export SLICE_INSERTION
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export PRE_CTS_TCL            = $(TOP_FLOW)/clock_taps.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC              = $(SDC_FILE)
+export SETUP_SLACK_MARGIN     = 0.05
+export HOLD_SLACK_MARGIN      = 0.05
+
+# ============================================================================
+# Routing and finishing
+# ============================================================================
+
+# Repair keeps slews to half the kit's limit and loads to 80% of it, as in
+# the slice. Before global routing the Metal5 estimate is corrected and
+# diodes guard the nets that cross a slice edge, and timing is repaired
+# again after the flow's antenna repair.
+export SLEW_MARGIN           = 50
+export CAP_MARGIN            = 20
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/route_repair.tcl
+
+# Filler only: decap cells are not used.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

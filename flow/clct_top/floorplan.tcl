@@ -29,6 +29,16 @@ for {set index 0} {$index < 4} {incr index} {
     [$block findInst u_slice$index] setPlacementStatus FIRM
 }
 
+# Tie cells on slice inputs
+# The flow names a tie cell after its load, so the ties of a slice's window
+# edge read u_slice0_5 and the like, which the constraints' pattern for the
+# slices would also match. They take a tie_ prefix.
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]] && [regexp {^u_slice\d} [$inst getName]]} {
+        $inst rename "tie_[$inst getName]"
+    }
+}
+
 # ============================================================================
 # Pins
 # ============================================================================

@@ -118,8 +118,18 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
             set flops [linsert [lrange $flops 0 end-1] end-1 $last]
         }
 
+        # The scan input gets a buffer of its own at the port, as every
+        # other input has one from the flow.
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "scan_in_buffer_$number"]
+        set chain_in [odb::dbNet_create $block "scan_in_buffered_$number"]
+        [$buffer findITerm A] connect $scan_in
+        [$buffer findITerm X] connect $chain_in
+        set port_box [[$block findBTerm "scan_in\[$number\]"] getBBox]
+        $buffer setLocation [$port_box xMin] [$port_box yMin]
+        $buffer setPlacementStatus PLACED
+
         # Link the flops
-        set previous $scan_in
+        set previous $chain_in
         foreach flop $flops {
             [$flop findITerm SCD] connect $previous
             set previous [[$flop findITerm Q] getNet]

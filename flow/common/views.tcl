@@ -1,17 +1,25 @@
 # ----------------------------------------------------------------------------
-# views.tcl  Abstract LEF or one-corner Liberty of a block
+# views.tcl  Abstract, one-corner Liberty or mode SDC of a block
 # ----------------------------------------------------------------------------
 
 # A Liberty view is written with its own corner loaded alone. With several
 # corners in one session every view gets the slow clock-to-output, which
 # would hide hold misses at the top.
-if {[info exists ::env(VIEW_LIB)]} {
+if {[info exists ::env(VIEW_LIBS)]} {
     foreach lib $::env(VIEW_LIBS) {
         read_liberty $lib
     }
 }
 read_db $::env(VIEW_DESIGN)
 set design [[ord::get_db_block] getName]
+
+# Constraints of one mode, written out flat for integration
+if {[info exists ::env(VIEW_SDC_OUT)]} {
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEW_SDC)
+    write_sdc -no_timestamp $::env(VIEW_SDC_OUT)
+    exit
+}
 
 # Abstract
 if {[info exists ::env(VIEW_LEF)]} {

@@ -1,0 +1,103 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  Timing repair on a routed level
+# ----------------------------------------------------------------------------
+
+# The routed level is timed with its own extraction at sign-off's corner
+# capacitance (the nominal SPEF with its unit times 1.12 and 0.88, made by
+# the Makefile). Repair changes only sizes and buffers. The nets whose pins
+# changed or moved lose their wires and are routed again, and the rest of
+# the layout stays as it was.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_in.odb 5_eco_in.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] corner_rc.tcl]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+# A net that shares its name with an instance is read back from a SPEF as
+# the instance's pin, as the region balance of the slice's tree names its
+# nets after their buffers.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        puts "ECO: net [$net getName] renamed [$net getName]_net"
+        $net rename "[$net getName]_net"
+    }
+}
+
+puts "Before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Pins and places of every signal net
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set entries {}
+        foreach iterm [$net getITerms] {
+            lappend entries "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+        }
+        dict set pins [$net getName] [lsort $entries]
+    }
+    return $pins
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+remove_fillers
+set before [net_pins]
+global_route -start_incremental
+
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+
+# Wires of the changed nets
+set block   [ord::get_db_block]
+set changed 0
+dict for {name pins} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+        continue
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr changed
+    }
+}
+puts "ECO: $changed routed nets changed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ============================================================================
+# Routing and fill
+# ============================================================================
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+                    -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas of the rerouted nets, as the flow repairs them after routing
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+    error "eco.tcl: the design has unrouted nets"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
