@@ -80,8 +80,11 @@ module clct_slice_sorter (
   // Stage 1, best two of each group of eight keys
   // --------------------------------------------------------------------------
 
-  logic [12:0] group_first  [4];
-  logic [12:0] group_second [4];
+  // Both entries of group g carry g in key bits 4:3, so the registers hold the score and key bits 2:0 only
+  logic [10:0] group_first  [4];
+  logic [10:0] group_second [4];
+  logic [12:0] entry_first  [4];
+  logic [12:0] entry_second [4];
 
   for (genvar g = 0; g < 4; g++) begin : g_group
     logic [12:0] entry [8];
@@ -100,10 +103,13 @@ module clct_slice_sorter (
 
     always_ff @(posedge clk) begin
       if (sort_first) begin
-        group_first[g]  <= group[25:13];
-        group_second[g] <= group[12:0];
+        group_first[g]  <= {group[25:18], group[15:13]};
+        group_second[g] <= {group[12:5], group[2:0]};
       end
     end
+
+    assign entry_first[g]  = {group_first[g][10:3], 2'(g), group_first[g][2:0]};
+    assign entry_second[g] = {group_second[g][10:3], 2'(g), group_second[g][2:0]};
   end
 
   // --------------------------------------------------------------------------
@@ -116,8 +122,8 @@ module clct_slice_sorter (
   logic        found_first;
   logic        found_second;
 
-  assign half_low   = merge(group_first[0], group_second[0], group_first[1], group_second[1]);
-  assign half_high  = merge(group_first[2], group_second[2], group_first[3], group_second[3]);
+  assign half_low   = merge(entry_first[0], entry_second[0], entry_first[1], entry_second[1]);
+  assign half_high  = merge(entry_first[2], entry_second[2], entry_first[3], entry_second[3]);
   assign slice_best = merge(half_low[25:13], half_low[12:0], half_high[25:13], half_high[12:0]);
 
   // A key with a zero count is no candidate
