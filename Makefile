@@ -134,28 +134,41 @@ slice-final: slice-route
 # ----------------------------------------------------------------------------
 
 # The routed slice is repaired against its own extraction at sign-off's
-# corner capacitance, and finished again as the flow variant "eco", which
-# the sign-off configuration reads.
-SLICE_ECO         := $(SLICE_WORK)/results/$(PLATFORM)/clct_slice/eco
-SLICE_ECO_REPORTS := $(SLICE_WORK)/reports/$(PLATFORM)/clct_slice/eco
+# corner capacitance, in three rounds. Each round's new buffers are timed
+# with estimated wires, which miss the route round a bank, so each further
+# round repairs what the last one's extraction shows. The last round is the
+# flow variant "eco", which the sign-off configuration reads.
+SLICE_ECO1 := $(SLICE_WORK)/results/$(PLATFORM)/clct_slice/eco1
+SLICE_ECO2 := $(SLICE_WORK)/results/$(PLATFORM)/clct_slice/eco2
+SLICE_ECO  := $(SLICE_WORK)/results/$(PLATFORM)/clct_slice/eco
+ECO_MARGIN := 0.20
 
-$(SLICE_ECO)/5_eco_in.odb: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef
-	mkdir -p $(@D)
-	cp $(SLICE_RESULTS)/6_final.odb $@
-	cp $(SLICE_RESULTS)/6_final.sdc $(@:.odb=.sdc)
-	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(SLICE_RESULTS)/6_final.spef > $(SLICE_ECO)/eco_slow.spef
-	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(SLICE_RESULTS)/6_final.spef > $(SLICE_ECO)/eco_fast.spef
-	grep -q '^\*C_UNIT 1.12 PF' $(SLICE_ECO)/eco_slow.spef
-	grep -q '^\*C_UNIT 0.88 PF' $(SLICE_ECO)/eco_fast.spef
+# One round: $(1) the variant it writes, $(2) the results folder it repairs
+define slice_eco_round
+$(SLICE_WORK)/results/$(PLATFORM)/clct_slice/$(1)/5_eco_in.odb: $(2)/6_final.odb
+	mkdir -p $$(@D)
+	cp $(2)/6_final.odb $$@
+	cp $(2)/6_1_fill.sdc $$(@:.odb=.sdc)
+	sed '1,20s/^\*C_UNIT 1 PF$$$$/*C_UNIT 1.12 PF/' $(2)/6_final.spef > $$(@D)/eco_slow.spef
+	sed '1,20s/^\*C_UNIT 1 PF$$$$/*C_UNIT 0.88 PF/' $(2)/6_final.spef > $$(@D)/eco_fast.spef
+	grep -q '^\*C_UNIT 1.12 PF' $$(@D)/eco_slow.spef
+	grep -q '^\*C_UNIT 0.88 PF' $$(@D)/eco_fast.spef
 
-$(SLICE_ECO)/6_1_fill.odb: $(SLICE_ECO)/5_eco_in.odb flow/common/eco.tcl flow/common/corner_rc.tcl
-	$(SLICE_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-	    ECO_SPEF_SLOW=$(SLICE_ECO)/eco_slow.spef ECO_SPEF_FAST=$(SLICE_ECO)/eco_fast.spef run
-	test -f $@
+$(SLICE_WORK)/results/$(PLATFORM)/clct_slice/$(1)/6_final.odb: \
+        $(SLICE_WORK)/results/$(PLATFORM)/clct_slice/$(1)/5_eco_in.odb flow/common/eco.tcl flow/common/corner_rc.tcl
+	$$(SLICE_ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	    SETUP_SLACK_MARGIN=$(ECO_MARGIN) ECO_SPEF_SLOW=$$(@D)/eco_slow.spef ECO_SPEF_FAST=$$(@D)/eco_fast.spef run
+	test -f $$(@D)/6_1_fill.odb
+	$$(SLICE_ORFS) FLOW_VARIANT=$(1) do-6_report
+endef
+
+$(eval $(call slice_eco_round,eco1,$(SLICE_RESULTS)))
+$(eval $(call slice_eco_round,eco2,$(SLICE_ECO1)))
+$(eval $(call slice_eco_round,eco,$(SLICE_ECO2)))
 
 slice-eco: slice-final
-	$(MAKE) --no-print-directory $(SLICE_ECO)/6_1_fill.odb
-	$(SLICE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(MAKE) --no-print-directory $(SLICE_ECO)/6_final.odb
+	$(SLICE_ORFS) FLOW_VARIANT=eco do-gds
 	$(MAKE) --no-print-directory check-slice-clock CLOCK_DB=$(SLICE_ECO)/6_final.odb CLOCK_SPEF=$(SLICE_ECO)/6_final.spef
 	$(MAKE) --no-print-directory $(SLICE_WORK)/routed.png
 
@@ -365,6 +378,10 @@ $(TOP_VIEWS)/clct_top_%.lib: $(TOP_RESULTS)/6_final.odb flow/common/views.tcl co
 	VIEW_DESIGN=$< VIEW_CORNER=$* VIEW_LIB=$@ VIEW_LIBS="$(TOP_LAYOUT_LIBS_$*)" VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
 	    VIEW_SDC=constraints/clct_top/clct_top.sdc $(OPENROAD) flow/common/views.tcl
 
+# Reached only through the pattern above, the slice's Liberty views would
+# count as intermediate files, which make deletes after the run.
+.SECONDARY: $(addprefix $(SLICE_VIEWS)/,clct_slice_slow.lib clct_slice_fast.lib clct_slice_typ.lib)
+
 $(TOP_VIEWS)/clct_top.gds: $(TOP_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
@@ -451,16 +468,17 @@ ci-place: slice-place
 # Continuous integration
 # ============================================================================
 
-# Lock, RTL bench and mutants of each level, the slice through placement with
-# its own checks, and each level's constraints held to the limits early
+# Lock, RTL bench, mutants and, since RTL freeze, coverage of each level, the
+# slice through placement with its own checks, and each level's constraints
+# held to the limits early
 CI_OUT := $(BUILD)/ci
 SIGNOFF_CI := signoff run -j $(NUM_CORES)
 
 ci: ci-function ci-place ci-early
 
 ci-function:
-	$(SIGNOFF_CI) signoff/clct_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/clct_top
-	$(SIGNOFF_CI) signoff/clct_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/clct_slice
+	$(SIGNOFF_CI) signoff/clct_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/clct_top
+	$(SIGNOFF_CI) signoff/clct_slice.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/clct_slice
 
 ci-early: ci-place top-synth
 	$(SIGNOFF_CI) signoff/clct_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out $(CI_OUT)/clct_slice.early

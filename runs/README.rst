@@ -74,6 +74,39 @@ estimate until extraction.
      - 0 (router)
      - 17,278
      - 57.0% at the end, 23,099 instances
+   * - trial3
+     - clct_slice
+     - 957f76e flow, 100 um channels
+     - global route
+     - +0.323 placed
+     - 0.000 placed
+     - not timed
+     - 13,643 after 25 iterations, did not converge
+     - not run
+     - 17,602
+     - 53.4% at the start
+   * - trial3
+     - clct_slice
+     - 957f76e flow, 140 um channels, nominal repair
+     - GDS (sign-off timing groups)
+     - -1.063
+     - -28
+     - met
+     - 0
+     - 0 (router)
+     - 17,602
+     - 53.4% at the start
+   * - trial4
+     - clct_slice
+     - 957f76e flow with three ECO rounds
+     - GDS after ECO (sign-off run)
+     - SLICE4_WNS
+     - SLICE4_TNS
+     - SLICE4_HOLD
+     - 0
+     - 0 (router), SLICE4_DRC (kit deck)
+     - 17,602
+     - 57% at the end
 
 2 Sizing
 ========

@@ -51,3 +51,13 @@ name = "clct_slice"
 lef  = "build/clct_slice/views/clct_slice.lef"
 gds  = "build/clct_slice/views/clct_slice.gds"
 lib  = { slow = "build/clct_slice/views/clct_slice_slow.lib", fast = "build/clct_slice/views/clct_slice_fast.lib", typical = "build/clct_slice/views/clct_slice_typ.lib" }
+
+# ============================================================================
+# Netlist
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by the flow after placement; the RTL declares the ports only"
