@@ -34,6 +34,7 @@ KIT_VIEWS := $(BUILD)/kit
 BANK_LIBS := $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(KIT_VIEWS)/$(BANK)_$(corner).lib)
 
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/$(PLATFORM)/lib
+PLATFORM_LEFS := $(FLOW_HOME)/platforms/$(PLATFORM)/lef
 SLICE_LIBS_slow := $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_VIEWS)/$(BANK)_slow_1p08V_125C.lib
 SLICE_LIBS_fast := $(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT_VIEWS)/$(BANK)_fast_1p32V_m55C.lib
 SLICE_LIBS_typ  := $(PLATFORM_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib  $(KIT_VIEWS)/$(BANK)_typ_1p20V_25C.lib

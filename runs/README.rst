@@ -100,11 +100,11 @@ estimate until extraction.
      - clct_slice
      - 957f76e flow with three ECO rounds
      - GDS after ECO (sign-off run)
-     - SLICE4_WNS
-     - SLICE4_TNS
-     - SLICE4_HOLD
+     - +0.242
+     - 0.000
+     - +0.072
      - 0
-     - 0 (router), SLICE4_DRC (kit deck)
+     - 0 (router), 0 (kit deck)
      - 17,602
      - 57% at the end
 

@@ -101,10 +101,10 @@ which gave the same -0.426 ns as sign-off's own run.
      - -0.03
    * - 3 (``eco``)
      - 0.20
-     - ROUND3_BEFORE
-     - ROUND3_ESTIMATE
-     - ROUND3_NETS
-     - ROUND3_AFTER
+     - -0.028
+     - +0.228
+     - 78
+     - +0.24
 
 Round 1 ran with a margin of 0.10 ns, and the Makefile now gives every round
 0.20 ns, so a rebuild repeats rounds 1 and 2 with a larger margin than this
@@ -113,7 +113,22 @@ run had.
 Sign-off
 ========
 
-SIGNOFF_RESULTS
+A whole ``signoff run`` of this slice on 8 cores (29 minutes 39 seconds, with
+``--record``) passed every check but one. Setup slack is +0.242 ns and hold
+slack +0.072 ns over every mode and corner, and slew, capacitance and fanout
+stay within their limits. The kit's DRC deck found nothing (1,774 s), and LVS,
+antennas, the grid, IR drop, equivalence with the synthesized netlist,
+crossings, gate-level simulation, bench, coverage and mutants pass. Power on
+the workload is 62.1 mW.
+
+The RTL comparison found 4 of 2,441 registers different, the sorter's
+candidate key bits 3 and 4. The sorter's group registers held the group number
+in those key bits, which synthesis folded into constants, while the random
+comparison starts the RTL's copies at random values. The RTL was changed so
+that the group registers no longer hold the group number (commit 23b3e3a),
+and the slice was built again from it in run trial5. The run also failed on
+three rows of the pending list under which nothing failed any more (slack,
+electrical and record), which were then removed.
 
 What was not run
 ================

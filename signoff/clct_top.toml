@@ -61,3 +61,27 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL declares the ports only"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_addr[0]", "apb_addr[1]"]
+reason = "every register is a 32-bit word at a byte address that is a multiple of 4, so the two low address bits select nothing"
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request", "u_regfile.ack", "u_regfile.core_alive"]
+reason = "request and acknowledge of the four-phase APB handshake, and the core domain's alive flag, each cross through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.write", "u_apb.write_data", "u_apb.address"]
+reason = "held stable by the APB slave while its request is high; the register file takes them on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regfile.read_data", "u_regfile.read_error"]
+reason = "held stable by the register file while its acknowledge is high; the APB slave takes them on the synchronised acknowledge"

@@ -12,6 +12,7 @@
 # slice clock pins, which puts slice and top registers at one mean arrival.
 # The insertion delay is the routed slice's own mean register arrival.
 set trunk_cell  sg13g2_buf_16
+set line_driver sg13g2_buf_8
 
 # Delay line stages, longest first, with their delay at the slow corner
 # under a light load, in ns
@@ -23,6 +24,12 @@ set stage_delays {
 }
 set delay_cells [dict keys $stage_delays]
 set tolerance   0.04
+
+# The top's tree shrinks more than the slice's from the slow to the fast
+# corner, so one line can't match both. It is sized to leave equal and
+# opposite errors at the two corners. A stage's delay at the fast corner is
+# about 0.45 of its delay at the slow one.
+set fast_share  0.45
 set halo        3.78
 set row_height  3.78
 
@@ -189,9 +196,10 @@ proc register_offset {} {
     return $offsets
 }
 
-# The line starts with one stage at the port.
+# The line ends in a buffer that drives the tree builder's roots. With a
+# small stage there, the roots' input slew was 0.52 ns.
 set stage_y [expr {$core_lly + $row_height}]
-set chain   [list [add_stage register_delay_0 [lindex $delay_cells end] [expr {$port_x + 15.0}] $stage_y \
+set chain   [list [add_stage register_delay_0 $line_driver [expr {$port_x + 15.0}] $stage_y \
                        $root_net $register_net]]
 set added   1
 
@@ -202,10 +210,12 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 
 # Each round adds, ahead of the line, the longest stage that fits the
-# shortfall at the slow corner, or shortens the newest stage when the line
-# has come out too long.
+# shortfall, in delay at the slow corner, or shortens the newest stage when
+# the line has come out too long.
 for {set round 0} {$round < 40} {incr round} {
-    set shortfall [expr {[dict get $insertion slow] - [dict get [register_offset] slow]}]
+    set offsets   [register_offset]
+    set shortfall [expr {([dict get $insertion slow] - [dict get $offsets slow] + \
+                          [dict get $insertion fast] - [dict get $offsets fast]) / (1 + $fast_share)}]
     if {abs($shortfall) <= $tolerance} {
         break
     }
@@ -230,9 +240,11 @@ for {set round 0} {$round < 40} {incr round} {
                        $root_net $net]
         set chain [linsert $chain 0 $head]
         incr added
+    } elseif {[llength $chain] == 1} {
+        break
     } elseif {$index < [llength $delay_cells] - 1} {
         $head swapMaster [$db findMaster [lindex $delay_cells [expr {$index + 1}]]]
-    } elseif {[llength $chain] > 1} {
+    } else {
         set output [[$head findITerm X] getNet]
         set input  [[lindex $chain 1] findITerm A]
         $input disconnect
@@ -240,8 +252,6 @@ for {set round 0} {$round < 40} {incr round} {
         odb::dbInst_destroy $head
         odb::dbNet_destroy $output
         set chain [lrange $chain 1 end]
-    } else {
-        break
     }
 }
 puts "Register tree delay: [llength $chain] stages, [lmap stage $chain {[$stage getMaster] getName}]"

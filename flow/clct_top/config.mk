@@ -80,7 +80,11 @@ export SCAN_CHAINS = clk 16 3 pclk 19 1
 # The kit's fanout limit of 8 binds clock nets too. The slice clock pins
 # leave the register tree before it is built. Afterwards their own trunk is
 # driven from the port, the register tree gets the slices' insertion delay at
-# its root, and timing is repaired once the SDC has read the tree.
+# its root, and timing is repaired once the SDC has read the tree. The first
+# routed top met setup by 0.30 ns and hold by 0.01 ns on its own extraction,
+# while sign-off, at its corner capacitance, read -0.25 ns on the register
+# file's read multiplexer and -0.01 ns on the hit input registers. Repair
+# keeps margins of 0.5 ns for setup and 0.1 ns for hold.
 SLICE_INSERTION ?= $(PROJECT_ROOT)/build/clct_top/slice_insertion.txt
 export SLICE_INSERTION
 export CTS_CLUSTER_SIZE       = 8
@@ -89,8 +93,8 @@ export PRE_CTS_TCL            = $(TOP_FLOW)/clock_taps.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC              = $(SDC_FILE)
-export SETUP_SLACK_MARGIN     = 0.05
-export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN     = 0.50
+export HOLD_SLACK_MARGIN      = 0.10
 
 # ============================================================================
 # Routing and finishing
