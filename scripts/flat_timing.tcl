@@ -123,7 +123,8 @@ if {$unmatched} {
 }
 
 # Annotation by the SPEF that owns each driver. A driver without a net (a
-# clock tree's dummy load) drives nothing and is left out.
+# clock tree's dummy load) drives nothing and is left out, as is an input
+# port that nothing reads (the low APB address bits).
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [split [sta::redirect_string_end] "\n"]
@@ -146,7 +147,12 @@ foreach line $annotation {
     if {$scope ni $blocks} {
         set scope top
     }
-    set floating [expr {[string match */* $name] && [get_nets -quiet -of_objects [get_pins $name]] in {"" NULL}}]
+    if {[string match */* $name]} {
+        set floating [expr {[get_nets -quiet -of_objects [get_pins $name]] in {"" NULL}}]
+    } else {
+        set net      [get_nets -quiet $name]
+        set floating [expr {$net ne "" && [llength [get_pins -quiet -of_objects $net]] == 0}]
+    }
     if {$section eq "unannotated" && $floating} {
         lappend drivers($scope,floating) $name
     } else {
