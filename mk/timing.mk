@@ -32,14 +32,15 @@ check-macro-slack: $(BANK_LIBS)
 # fast, one corner a session. An empty FLAT_SLICE_DB times one level alone,
 # and FLAT_TOP_NETLIST replaces the netlist written from FLAT_TOP_DB. A % in
 # a SPEF path stands for the corner, so that each corner can read its own
-# extraction (sign-off's parasitics/slow_1p08V_125C.spef, for example).
+# extraction. The defaults are the whole sign-off runs' own extraction, at
+# each corner's capacitance, so flat timing follows each level's sign-off.
 FLAT_DESIGN            ?= clct_top
 FLAT_SDC               ?= constraints/clct_top/clct_top.sdc
 FLAT_TOP_DB            ?= $(TOP_RESULTS)/6_final.odb
-FLAT_TOP_SPEF          ?= $(TOP_RESULTS)/6_final.spef
+FLAT_TOP_SPEF          ?= $(BUILD)/signoff/clct_top/parasitics/%.spef
 FLAT_TOP_NETLIST       ?=
 FLAT_SLICE_DB          ?= $(SLICE_ECO)/6_final.odb
-FLAT_SLICE_SPEF        ?= $(SLICE_ECO)/6_final.spef
+FLAT_SLICE_SPEF        ?= $(BUILD)/signoff/clct_slice/parasitics/%.spef
 FLAT_INSTANCES         ?= u_slice0 u_slice1 u_slice2 u_slice3
 FLAT_DRY_RUN           ?= 0
 FLAT_DIR               ?= $(TIMING_BUILD)/flat
