@@ -107,6 +107,28 @@ estimate until extraction.
      - 0 (router), 0 (kit deck)
      - 17,602
      - 57% at the end
+   * - trial5
+     - clct_slice
+     - 23b3e3a (RTL freeze), flow of trial4
+     - GDS after ECO, SIGNOFF PASS
+     - +0.096
+     - 0.000
+     - +0.120
+     - 0
+     - 0 (router), 0 (kit deck)
+     - 17,530
+     - 53.4% at the start
+   * - top_run1
+     - clct_top
+     - facdab9, slice views of trial4 and trial5
+     - GDS, sign-off run
+     - +0.348
+     - 0.000
+     - +0.036 at fast
+     - 0
+     - 0 (router), kit deck not finished
+     - 6,829
+     - band 25.9% at the end, channels 29.8 to 30.2 um
 
 2 Sizing
 ========
@@ -143,4 +165,4 @@ with the same RTL and flow. The counts below leave out the synthesis buffers.
      - 98,198
 
 Three templates come nearest the specification's 17,000 cells a slice, so
-``NUM_TEMPLATES`` is 3 from then on. The records are in ``trial1.rst`` and ``trial2.rst``.
+``NUM_TEMPLATES`` is 3 from then on. Each run of the table has a record of its own in this folder.

@@ -14,3 +14,19 @@ clct_slice,setup_slack_ns,0.096161
 clct_slice,synth_cells,19099
 clct_slice,timed_endpoints,17508
 clct_slice,wire_length_um,1.87365e+06
+clct_top,bench_cycles_per_evaluation,3
+clct_top,bench_mbist_cycles,5134
+clct_top,bench_prompt_latency_cycles,15
+clct_top,cell_area_um2,259396
+clct_top,core_area_um2,8.08088e+06
+clct_top,die_area_um2,8.1727e+06
+clct_top,excepted_endpoints,474
+clct_top,exceptions,12
+clct_top,hold_slack_ns,0.036245
+clct_top,max_delays_ns,28.3166
+clct_top,period_ns,8.3166
+clct_top,power_mw,268.072
+clct_top,setup_slack_ns,0.348318
+clct_top,synth_cells,7363
+clct_top,timed_endpoints,23295
+clct_top,wire_length_um,1.81325e+06

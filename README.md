@@ -13,43 +13,55 @@ trigger primitives. Four hardened slices (`clct_slice`) stand in a row along
 the north of the block and the top logic (`clct_top`) in a band along the
 south, with both wide interfaces on the south edge.
 
-![Placed slice: four banks in one column, the core region between the pairs](doc/images/clct_slice_placed.png)
+![Routed slice: four banks in one column, channels between each pair, the core region in the middle](doc/images/clct_slice_routed.png)
 
-The placed slice (run trial1). The routed slice of run trial2 is in
-`doc/images/clct_slice_routed.png`.
+The routed slice of run trial5, after its repair on the routed database. The
+routed top of run top_run1 is in `doc/images/clct_top_routed.png`.
 
-**Status.** The design is not signed off. The RTL, reference model and
-testbench are complete at full size and pass every bench run. Both levels are
-placed on their designed floorplans, and the slice is routed to a GDS with no
-router violation, but it misses setup at the slow corner by 1.877 ns in its
-sign-off run (run trial2). The top has not been routed, and no whole
-sign-off run of a layout has passed. RTL freeze has not been declared.
+**Status.** The design is not signed off. The RTL is frozen (section RTL
+freeze). The slice is routed to a GDS, and its whole sign-off run ends in
+SIGNOFF PASS (run trial5). The top is routed to a GDS against the slice's
+views, and its sign-off runs (run top_run1) pass every check but two: its
+gate-level simulation fails on the synthesized netlist from one random start,
+and the kit's DRC deck has not run to its end on the top's GDS. Flat timing
+across both levels meets setup in every mode and corner but misses hold by up
+to 0.038 ns on hit input registers. Every open item stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
 The table below compares the specification's targets with what has been
-measured. The RTL figures come from the bench on commit e8780ff, and the
-layout figures from the runs named in the last column (`runs/`). Figures from
-placement use ideal clocks and estimated wires, and all layout figures rest on
-the kit's SRAM timing views.
+measured. The RTL figures come from the bench (sign-off checks `bench` and
+`gatesim`), and the layout figures from the runs named in the last column
+(`runs/`). All layout figures rest on the kit's SRAM timing views.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, setup | 8.3166 ns, WNS >= 0 | slice -1.877 ns routed and extracted (sign-off run), top -0.051 ns at placement | trial2, trial1 |
-| Hold, every corner and mode | >= 0 | slice met in the sign-off run | trial2 |
+| Core clock, slow corner, setup, every mode | 8.3166 ns, WNS >= 0 | slice +0.096 ns, top +0.348 ns (sign-off, extracted); flat +0.097 ns | trial5, top_run1, `make flat-timing` |
+| Hold, every corner and mode | >= 0 | slice +0.120 ns, top +0.036 ns (sign-off); flat -0.038 ns on a hit input register | trial5, top_run1, `make flat-timing` |
 | Throughput | 3 cycles an evaluation | 3.000 | bench `test=workload` |
 | Prompt latency | 18 cycles | 15 (depth 2) | bench `test=workload` |
-| Memory BIST, March C- on 16 banks | 6,000 cycles | 5,135 | bench `test=mbist` |
-| Slice cells at first synthesis | about 17,000 | 17,278 (`NUM_TEMPLATES` = 3) | trial2 synthesis |
-| Top's own cells | about 11,000 | 6,724 | trial2 synthesis |
-| Slice starting utilization | 54% | 54.0% | trial2 |
-| Channels between slices | 40 um at most | 29.8 to 30.2 um | trial1 |
-| Scan chain length | 1,100 flops | 604 (slice), 763 (top `clk`), 87 (`pclk`) | trial2, trial1 |
-| Bank clock advance | >= 0.85 ns slow, >= 0.35 ns fast | 1.112 ns slow, 0.453 ns fast | trial2, `make check-slice-clock` |
-| Functional macro path slack | 0.4 ns | not measured on the routed slice yet | |
-| Coverage of lines and branches | 90% | 100% and 99.3% | `signoff --only coverage` |
-| Slice sign-off checks other than timing | see `signoff help checks` | DRC (the kit's deck, without density), LVS, IR drop, grid, routing, antennas, gate simulation, crossings and equivalence pass; slew and capacitance miss | trial2 |
-| Flat timing, scan shift and four-state simulations | see the specification | not run | |
+| Memory BIST, March C- on 16 banks | 6,000 cycles | 5,134 on RTL and on the top's routed netlist | bench `test=mbist`, `make bist-netlist` |
+| Slice cells at first synthesis | about 17,000 | 17,530 (`NUM_TEMPLATES` = 3) | trial5 synthesis |
+| Top's own cells | about 11,000 | 6,829 | top_run1 synthesis |
+| Slice starting utilization | 54% | 53.4% | trial5 |
+| Channels between slices | 40 um at most | 29.8 to 30.2 um | top_run1, `make check-top-floorplan` |
+| Scan chain length | 1,100 flops | 604 (slice), 763 (top `clk`), 87 (`pclk`); every chain shifted on the routed netlists | `make scan-shift-slice`, `make scan-shift-top` |
+| Bank clock advance | >= 0.85 ns slow, >= 0.35 ns fast | 1.029 ns slow, 0.414 ns fast | trial5, `make check-slice-clock` |
+| Functional macro path slack | 0.4 ns | 1.754 ns (bank 2 read data) | trial5, `make check-macro-slack` |
+| Static IR drop | 3% a rail, 1.5% a level | slice 0.088% VDD and 0.096% VSS, top 0.149% and 0.140% | top_run1, `make check-ir-split` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no TopMetal2 line is wider than 5 um | `make check-tm2-spacing` |
+| Coverage of lines and branches | 90% | 100% and 100% at both levels | `signoff --only coverage` |
+| No control output unknown after reset | none | none in the four-state run | `make four-state` |
+
+## RTL freeze
+
+The RTL is frozen at commit 23b3e3a. The slice synthesizes to 17,530 cells
+without synthesis buffers and 2,527 flops (2,416 once the flow has removed
+the 111 row bits that no template reads), and the top to 6,829 cells and
+2,376 flops. The placed slice's core is 964.80 x 1,746.36 um (die 980.16 x
+1,761.48 um). From here on an RTL change needs a reason from a report, a
+review or a failing test, and CI runs coverage at both levels.
 
 ## Layout
 
@@ -68,26 +80,36 @@ the kit's SRAM timing views.
 
 The flow needs the tools installed on the project's machines: the `signoff`
 command, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
-`read_slang`, Verilator, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. The
+`read_slang`, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in
+`$PDK_ROOT`. The
 SRAM views and models are read from the kit in place.
 
 ## Use
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants of both levels, the slice through placement with the floorplan and constraint checks, and early sign-off of both levels |
+| `make ci` | the test command: lock, design, bench, mutants and coverage of both levels, the slice through placement with the floorplan and constraint checks, and early sign-off of both levels |
 | `make slice-place`, `make top-place` | synthesis, floorplan, grid and placement of a level |
-| `make slice-final`, `make slice-views` | the routed slice, and its LEF, Liberty, GDS and netlist for the top |
-| `signoff run signoff/clct_slice.toml` | the sign-off run of a level |
+| `make slice-eco`, `make slice-views` | the routed and repaired slice, and its LEF, Liberty (one corner a session), GDS, netlist, SPEF and mode SDCs |
+| `make top-final`, `make top-views` | the routed top and its hand-off views |
+| `make views` | the hand-off views of both levels |
+| `make signoff` | every level rebuilt to GDS, `signoff run` on each with `--record`, then the project's own checks |
+| `make check-slice-clock`, `check-macro-slack`, `flat-timing` | bank clock advance, functional bank path slack, flat timing across both levels |
+| `make scan-shift-slice`, `scan-shift-top`, `four-state`, `bist-netlist` | scan shift through every chain, the four-state reset run, March C- on the routed netlists |
+| `make check-slice-floorplan`, `check-top-floorplan`, `check-tm2-spacing`, `check-ir-split` | floorplan, pin, scan and layer targets, TopMetal2 spacing and the IR-drop split |
 
 `.ci/run` calls `make ci`. The design is signed off only when a whole
-`signoff run` ends in SIGNOFF PASS at both levels. `build/` is the work folder of every target and is
-not committed.
+`signoff run` ends in SIGNOFF PASS at both levels and the own checks pass.
+`build/` is the work folder of every target and is not committed.
 
 ## Open items
 
-Open items are listed in `signoff/pending`. The main ones are the slice's
-setup miss after routing, the top's clock tree and routing, the hand-off views
-of the top, the whole sign-off runs of both layouts, flat timing across both
-levels, the scan shift and four-state simulations, the macro-path slack script,
-and better tests for the mutants that survived (`runs/mutants.rst`).
+Open items are listed in `signoff/pending`, and the project's own checks that
+fail are listed there under keys without a colon. They are the top's
+gate-level simulation from one random start, the top's DRC run, and the hold
+misses of flat timing. The remaining mutant survivors and a bench-side
+weakness (slice draw 8 shows only at a slice port that the top bench does not
+watch) are argued in `runs/mutants.rst`. The flow's own mode `flow` leaves
+`test_mode` and `scan_en` free, so the flow's final reports show shift-only
+test-pin paths timed at the functional period; sign-off times them in `shift`,
+where they meet.
