@@ -6,6 +6,9 @@ module clct_bank (
   input  logic        clk,
   input  logic        rst_n,
 
+  // The slice's reset port, read by the idle-rule assertion alone
+  input  logic        port_rst_n,
+
   // Functional port
   input  logic        men,
   input  logic        wen,
@@ -47,9 +50,11 @@ module clct_bank (
   // Idle rule around a BIST enable change
   // The macro allows no access on either port in the last cycle before A_BIST_EN changes and in the first
   // cycle after it. The property is a plain boolean of sampled values because read_slang has no implication.
+  // The slice's reset port holds it off too: a simulation that starts with that port already low sees no
+  // falling edge, so the retimed reset register keeps its random start until the first clock edge.
   /* verilator lint_off SYNCASYNCNET */
   idle_around_bist_switch : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !port_rst_n)
     !((bist_en != $past(bist_en))
       && ((men && (wen || ren)) || (bist_men && (bist_wen || bist_ren))
           || $past((men && (wen || ren)) || (bist_men && (bist_wen || bist_ren)))))

@@ -212,6 +212,7 @@ module clct_slice #(
     clct_slice_channel u_channel (
       .clk           (clk),
       .rst_n         (core_rst_n),
+      .port_rst_n    (rst_n),
       .access_addr   (access_addr),
       .access_read   (access_read),
       .access_write  (access_write),

@@ -5,6 +5,7 @@
 module clct_slice_channel (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
 
   // Functional access, one cycle ahead of the pins
   input  logic [8:0]  access_addr,
@@ -97,6 +98,7 @@ module clct_slice_channel (
   clct_bank u_bank (
     .clk       (clk),
     .rst_n     (rst_n),
+    .port_rst_n(port_rst_n),
     .men       (pin_men),
     .wen       (pin_wen),
     .ren       (pin_ren),
