@@ -243,7 +243,8 @@ lists what it did not pass and what followed.
        on the synthesized netlist from random start 3. Most likely the top's
        core reset starts low in that state, so the falling edge that clears
        the slice's retimed reset register never comes, and the assertion
-       samples a random state; open
+       samples a random state. With the assertion held off by the slice's
+       reset port as well (commit 92ba159), all 16 runs pass
    * - drc
      - not finished
      - stopped after 41 minutes so that the work could land, with the well
@@ -260,7 +261,8 @@ Recorded run
 
 The run of every check but drc (8 cores, 8 minutes 12 seconds, with
 ``--record``) ended in SIGNOFF PARTIAL with 28 checks passed, gatesim open on
-its pending row and drc not run. Its main figures, which ``runs/signoff.csv``
+its pending row and drc not run. After the assertion change, gatesim and
+levels were run again and passed. Its main figures, which ``runs/signoff.csv``
 holds, are setup slack +0.348 ns and hold slack +0.036 ns over every mode and
 corner, 268.1 mW on the workload with the four slices, a die of 8.17 mm\ :sup:`2`
 (4,026.24 x 2,029.86 um) and 259,396 um\ :sup:`2` of the top's own cells.

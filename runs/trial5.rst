@@ -62,6 +62,11 @@ functional bank path slack (at least 1.754 ns, bank 2 read data, with the
 flow's extraction), the scan shift through its four chains of 604 flops, and
 the floorplan and scan targets.
 
+The bank wrapper's idle-rule assertion was then held off by the slice's reset
+port as well (commit 92ba159), for the top's gate-level simulation. The netlist is
+unchanged, and a second whole run of this layout on that RTL ended in SIGNOFF
+PASS again, with the same figures.
+
 What was not run
 ================
 

@@ -21,9 +21,8 @@ routed top of run top_run1 is in `doc/images/clct_top_routed.png`.
 **Status.** The design is not signed off. The RTL is frozen (section RTL
 freeze). The slice is routed to a GDS, and its whole sign-off run ends in
 SIGNOFF PASS (run trial5). The top is routed to a GDS against the slice's
-views, and its sign-off runs (run top_run1) pass every check but two: its
-gate-level simulation fails on the synthesized netlist from one random start,
-and the kit's DRC deck has not run to its end on the top's GDS. Flat timing
+views, and its sign-off runs (run top_run1) pass every check but one: the
+kit's DRC deck has not run to its end on the top's GDS. Flat timing
 across both levels meets setup in every mode and corner but misses hold by up
 to 0.038 ns on hit input registers. Every open item stands in
 `signoff/pending` with its figure.
@@ -61,7 +60,10 @@ without synthesis buffers and 2,527 flops (2,416 once the flow has removed
 the 111 row bits that no template reads), and the top to 6,829 cells and
 2,376 flops. The placed slice's core is 964.80 x 1,746.36 um (die 980.16 x
 1,761.48 um). From here on an RTL change needs a reason from a report, a
-review or a failing test, and CI runs coverage at both levels.
+review or a failing test, and CI runs coverage at both levels. One change
+has followed, for a failing test: the bank wrapper's idle-rule assertion is
+held off by the slice's reset port as well (commit 92ba159), which leaves the
+netlist as it was.
 
 ## Layout
 
@@ -105,9 +107,8 @@ SRAM views and models are read from the kit in place.
 ## Open items
 
 Open items are listed in `signoff/pending`, and the project's own checks that
-fail are listed there under keys without a colon. They are the top's
-gate-level simulation from one random start, the top's DRC run, and the hold
-misses of flat timing. The remaining mutant survivors and a bench-side
+fail are listed there under keys without a colon. They are the top's DRC
+run and the hold misses of flat timing. The remaining mutant survivors and a bench-side
 weakness (slice draw 8 shows only at a slice port that the top bench does not
 watch) are argued in `runs/mutants.rst`. The flow's own mode `flow` leaves
 `test_mode` and `scan_en` free, so the flow's final reports show shift-only
