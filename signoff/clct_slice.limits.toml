@@ -22,3 +22,6 @@ modes = ["shift"]
 period_ns = 20.0                    # 50 MHz scan shift
 uncertainty_ns = [0.05, 0.25]
 
+[[goal]]
+figure = "die_area_um2"
+max = 1731000                       # slice outline at the 54% starting utilization (980.16 x 1,761.48 um) and one row

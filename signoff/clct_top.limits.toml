@@ -66,3 +66,7 @@ max = 18                            # last hit word to its prompt-class primitiv
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 6000                          # March C- on all 16 banks at the core clock
+
+[[goal]]
+figure = "die_area_um2"
+max = 8190000                       # four slices, three 30 um channels and the south band (4,026.24 x 2,029.86 um) and one row
