@@ -13,9 +13,10 @@ TIMING_OPENROAD = openroad -no_splash -no_init -threads $(TIMING_THREADS) -exit
 # Functional bank paths
 # ============================================================================
 
-# Setup slack of the routed slice's functional bank paths, func mode, slow corner
+# Setup slack of the routed slice's functional bank paths, func mode, slow
+# corner, with sign-off's extraction
 MACRO_DB          ?= $(SLICE_ECO)/6_final.odb
-MACRO_SPEF        ?= $(SLICE_ECO)/6_final.spef
+MACRO_SPEF        ?= $(BUILD)/signoff/clct_slice/parasitics/slow_1p08V_125C.spef
 MACRO_SLACK_LIMIT ?= 0.4
 
 check-macro-slack: $(BANK_LIBS)
@@ -67,7 +68,7 @@ $(FLAT_DIR)/slice.v: FORCE
 
 flat-timing: $(BANK_LIBS) $(FLAT_NETLISTS)
 	mkdir -p $(FLAT_DIR)
-	rm -f $(FLAT_DIR)/*.rpt $(FLAT_DIR)/*.sum $(FLAT_DIR)/summary.txt
+	rm -f $(FLAT_DIR)/*.rpt $(FLAT_DIR)/*.sum $(FLAT_DIR)/*.clk $(FLAT_DIR)/*.ports $(FLAT_DIR)/*.txt
 	for mode in $(FLAT_MODES); do \
 	    for corner in $(FLAT_CORNERS); do \
 	        run=$(FLAT_DIR)/$${mode}_$${corner}; \
@@ -79,7 +80,7 @@ flat-timing: $(BANK_LIBS) $(FLAT_NETLISTS)
 	        SIGNOFF_MODE=$$mode CORNER=$$corner CORNER_LIBS="$$libs" FLAT_DESIGN=$(FLAT_DESIGN) \
 	        FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_SPEF="$${top_spef//%/$$name}" FLAT_INSTANCES="$(FLAT_INSTANCES)" \
 	        FLAT_BLOCK_SPEF="$${slice_spef//%/$$name}" FLAT_SDC=$(FLAT_SDC) FLAT_DRY_RUN=$(FLAT_DRY_RUN) \
-	        FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_SUMMARY=$$run.sum \
+	        FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_SUMMARY=$$run.sum FLAT_CLOCKS=$$run.clk FLAT_PORTS=$$run.ports \
 	            $(TIMING_STA) scripts/flat_timing.tcl > $$run.rpt 2>&1; \
 	        if [ ! -s $$run.sum ]; then \
 	            printf '%-6s %-6s stopped, see %s\n' $$mode $$corner $$run.rpt > $$run.sum; \
@@ -93,6 +94,13 @@ flat-timing: $(BANK_LIBS) $(FLAT_NETLISTS)
 	  printf '%-6s %-6s %9s %12s %6s %9s %12s %6s %9s %9s %6s %6s\n' "" "" "" "" "" "" "" "" setup hold drivers s; \
 	  for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do cat $(FLAT_DIR)/$${mode}_$${corner}.sum; done; done; \
 	} > $(FLAT_DIR)/summary.txt
+	{ echo "Register clock arrival of clk in the flat run, ns"; \
+	  printf '%-6s %-6s %-9s %-9s %6s %8s %8s %8s %8s\n' Mode Corner Level Kind Count Mean Min Max Sigma; \
+	  cat $(FLAT_DIR)/*.clk; } > $(FLAT_DIR)/clock_arrival.txt
+	{ echo "Worst path through each slice port group in the flat run, ns from the mean register clock arrival"; \
+	  printf '%-6s %-6s %-11s %-6s %9s %9s %9s %9s  %s\n' Mode Corner Group Dir Setup Sending Receiving Hold \
+	      "Hold endpoint"; \
+	  cat $(FLAT_DIR)/*.ports; } > $(FLAT_DIR)/port_groups.txt
 	grep -h '^FAIL' $(FLAT_DIR)/*.rpt | sort | uniq -c || true
 	cat $(FLAT_DIR)/summary.txt
 	awk 'NR > 3 { rows++; if ($$NF != "PASS") misses++ } END { exit rows == 0 || misses > 0 }' $(FLAT_DIR)/summary.txt

@@ -176,6 +176,60 @@ foreach scope $scopes {
 dict set figures unannotated $total
 
 # ============================================================================
+# Register clock arrival
+# ============================================================================
+
+# Latency of each register's active edge, as the port budgets measure it,
+# grouped by level. Bank clock pins are counted apart, since the slices
+# advance their bank clock on purpose.
+ruled "Register clock arrival, clk"
+set groups {}
+dict for {clock pins} [::clock_arrival::latencies] {
+    if {$clock ne "clk"} {
+        continue
+    }
+    dict for {pin corners} $pins {
+        set scope [lindex [split [sta::get_full_name $pin] /] 0]
+        if {$scope ni $blocks} {
+            set scope top
+        }
+        set kind register
+        if {[string match RM_IHPSG13_* [[[$pin instance] cell] name]]} {
+            set kind bank
+        }
+        dict lappend groups "$scope $kind" [sta::time_sta_ui [lindex [dict values $corners] 0]]
+    }
+}
+set all_registers {}
+dict for {group times} $groups {
+    if {[lindex $group 1] eq "register"} {
+        lappend all_registers {*}$times
+    }
+}
+dict set groups "all register" $all_registers
+
+set clock_lines {}
+puts [format "%-9s %-9s %6s %8s %8s %8s %8s" Level Kind Count Mean Min Max Sigma]
+foreach group [lsort [dict keys $groups]] {
+    set times [dict get $groups $group]
+    set count [llength $times]
+    set mean  [expr {[tcl::mathop::+ {*}$times] / $count}]
+    set sum   0.0
+    foreach time $times {
+        set sum [expr {$sum + ($time - $mean) ** 2}]
+    }
+    set line [format "%-6s %-6s %-9s %-9s %6d %8.3f %8.3f %8.3f %8.3f" $mode $corner {*}$group $count $mean \
+                  [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {sqrt($sum / $count)}]]
+    puts [string range $line 14 end]
+    lappend clock_lines $line
+}
+if {[info exists ::env(FLAT_CLOCKS)]} {
+    set channel [open $::env(FLAT_CLOCKS) w]
+    puts $channel [join $clock_lines "\n"]
+    close $channel
+}
+
+# ============================================================================
 # Setup and hold
 # ============================================================================
 
@@ -226,6 +280,83 @@ foreach {check side} {setup max hold min} {
     report_checks -path_delay $side -through $boundary -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
         -format end -digits 3
     report_checks -path_delay $side -through $boundary -format full_clock_expanded -fields {slew cap fanout} -digits 3
+}
+
+# ============================================================================
+# Slice port groups
+# ============================================================================
+
+# Worst path through each group of slice ports, split where it enters the
+# receiving level. The wire across the boundary counts to the sending side.
+# Times are from the mean register clock arrival of the whole design.
+# test_mode and scan_en are held by case analysis in every mode, so they
+# have no path.
+if {[llength $blocks]} {
+    ruled "Slice port groups"
+    set mean_arrival [mean_clock_arrival clk]
+    set period [get_property [get_clocks clk] period]
+    set port_groups {
+        win_*        input
+        cfg_*        input
+        bist_*       input
+        rst_n        input
+        scan_in*     input
+        cand_*       output
+        stat_*       output
+        bist_fail*   output
+        scan_out*    output
+    }
+    set port_lines {}
+    puts [format "%-11s %-6s %9s %9s %9s %9s  %s" Group Dir Slack Sending Receiving Hold "Hold endpoint"]
+    foreach {pattern direction} $port_groups {
+        set pins {}
+        foreach block $blocks {
+            lappend pins {*}[get_pins -quiet $block/$pattern -filter "direction == $direction"]
+        }
+        if {![llength $pins]} {
+            fail "no slice pin matches $pattern"
+            continue
+        }
+        # A search frees the paths of the one before, so each is read at once.
+        set paths [find_timing_paths -path_delay max -through $pins -group_path_count 1]
+        if {![llength $paths]} {
+            fail "no setup path through $pattern"
+            continue
+        }
+        set path  [lindex $paths 0]
+        set slack [get_property $path slack]
+        set sending -
+        foreach point [get_property $path points] {
+            set name [get_full_name [get_property $point pin]]
+            set inside [expr {[lindex [split $name /] 0] in $blocks}]
+            if {($direction eq "input" && $inside) || ($direction eq "output" && !$inside)} {
+                set sending [expr {[get_property $point arrival] - $mean_arrival}]
+                break
+            }
+        }
+        if {$sending eq "-"} {
+            fail "the worst path through $pattern does not cross the slice boundary"
+            continue
+        }
+        set receiving [expr {$period - $sending - $slack}]
+
+        set holds [find_timing_paths -path_delay min -through $pins -group_path_count 1]
+        if {![llength $holds]} {
+            fail "no hold path through $pattern"
+            continue
+        }
+        set hold_slack    [get_property [lindex $holds 0] slack]
+        set hold_endpoint [get_full_name [get_property [lindex $holds 0] endpoint]]
+        set line [format "%-6s %-6s %-11s %-6s %9.3f %9.3f %9.3f %9.3f  %s" $mode $corner $pattern $direction $slack \
+                      $sending $receiving $hold_slack $hold_endpoint]
+        puts [string range $line 14 end]
+        lappend port_lines $line
+    }
+    if {[info exists ::env(FLAT_PORTS)]} {
+        set channel [open $::env(FLAT_PORTS) w]
+        puts $channel [join $port_lines "\n"]
+        close $channel
+    }
 }
 
 if {$dry_run} {

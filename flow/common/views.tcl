@@ -21,6 +21,16 @@ if {[info exists ::env(VIEW_SDC_OUT)]} {
     exit
 }
 
+# Netlists, one with supply pins for LVS
+if {[info exists ::env(VIEW_VERILOG)]} {
+    write_verilog $::env(VIEW_VERILOG)
+    exit
+}
+if {[info exists ::env(VIEW_VERILOG_SUPPLIES)]} {
+    write_verilog -include_pwr_gnd $::env(VIEW_VERILOG_SUPPLIES)
+    exit
+}
+
 # Abstract
 if {[info exists ::env(VIEW_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
