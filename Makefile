@@ -168,10 +168,17 @@ $(eval $(call slice_eco_round,eco2,$(SLICE_ECO1)))
 $(eval $(call slice_eco_round,eco,$(SLICE_ECO2)))
 
 slice-eco: slice-final
-	$(MAKE) --no-print-directory $(SLICE_ECO)/6_final.odb
-	$(SLICE_ORFS) FLOW_VARIANT=eco do-gds
+	$(MAKE) --no-print-directory $(SLICE_ECO)/6_final.gds
 	$(MAKE) --no-print-directory check-slice-clock CLOCK_DB=$(SLICE_ECO)/6_final.odb CLOCK_SPEF=$(SLICE_ECO)/6_final.spef
 	$(MAKE) --no-print-directory $(SLICE_WORK)/routed.png
+
+$(SLICE_ECO)/6_final.gds: $(SLICE_ECO)/6_final.odb
+	$(SLICE_ORFS) FLOW_VARIANT=eco do-gds
+
+# Named as a file by the rules above, the routed slice is built by its
+# stage targets when it is missing.
+$(SLICE_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory slice-final
 
 # Picture of the routed slice
 slice-image: $(SLICE_WORK)/routed.png
@@ -199,11 +206,13 @@ $(SLICE_PLACED_VIEWS)/clct_slice_%.lib: $(SLICE_RESULTS)/3_place.odb flow/common
 	    VIEW_SDC=constraints/clct_slice/clct_slice.sdc $(OPENROAD) flow/common/views.tcl
 
 # Hand-off views of the routed slice: abstract, one Liberty view a corner,
-# each written in a session of its own, GDS and netlist
+# each written in a session of its own, GDS, netlists, parasitics of each
+# corner and the constraints of every mode
 SLICE_VIEWS      := $(SLICE_WORK)/views
-SLICE_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/,clct_slice.lef clct_slice_slow.lib clct_slice_fast.lib clct_slice_typ.lib \
-                                                clct_slice.gds clct_slice.v clct_slice.spef \
-                                                clct_slice_func.sdc clct_slice_mbist.sdc clct_slice_shift.sdc)
+VIEW_CORNERS     := slow typ fast
+SLICE_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/,clct_slice.lef clct_slice.gds clct_slice.v clct_slice_supplies.v \
+                        $(foreach corner,$(VIEW_CORNERS),clct_slice_$(corner).lib clct_slice_$(corner).spef) \
+                        $(foreach mode,func mbist shift,clct_slice_$(mode).sdc))
 slice-views: slice-eco
 	$(MAKE) --no-print-directory $(SLICE_VIEW_FILES)
 
@@ -211,28 +220,43 @@ $(SLICE_VIEWS)/clct_slice.lef: $(SLICE_ECO)/6_final.odb flow/common/views.tcl
 	mkdir -p $(@D)
 	VIEW_DESIGN=$< VIEW_LEF=$@ $(OPENROAD) flow/common/views.tcl
 
-$(SLICE_VIEWS)/clct_slice_%.lib: $(SLICE_ECO)/6_final.odb flow/common/views.tcl constraints/clct_slice/clct_slice.sdc \
-                                  $(BANK_LIBS)
+$(SLICE_VIEWS)/clct_slice_%.lib: $(SLICE_ECO)/6_final.odb $(SLICE_VIEWS)/clct_slice_%.spef flow/common/views.tcl \
+                                  constraints/clct_slice/clct_slice.sdc $(BANK_LIBS)
 	mkdir -p $(@D)
-	VIEW_DESIGN=$< VIEW_CORNER=$* VIEW_LIB=$@ VIEW_LIBS="$(SLICE_LIBS_$*)" VIEW_SPEF=$(SLICE_ECO)/6_final.spef \
+	VIEW_DESIGN=$< VIEW_CORNER=$* VIEW_LIB=$@ VIEW_LIBS="$(SLICE_LIBS_$*)" VIEW_SPEF=$(SLICE_VIEWS)/clct_slice_$*.spef \
 	    VIEW_SDC=constraints/clct_slice/clct_slice.sdc $(OPENROAD) flow/common/views.tcl
+
+# Parasitics of each corner: the flow's extraction, which uses the kit's rules
+# as sign-off does, at the wire capacitance sign-off gives the corner
+SPEF_SCALE_slow := 1.12
+SPEF_SCALE_typ  := 1
+SPEF_SCALE_fast := 0.88
+
+$(SLICE_VIEWS)/clct_slice_%.spef: $(SLICE_ECO)/6_final.spef
+	mkdir -p $(@D)
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@
+	grep -q '^\*C_UNIT $(SPEF_SCALE_$*) PF' $@
 
 $(SLICE_VIEWS)/clct_slice.gds: $(SLICE_ECO)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(SLICE_VIEWS)/clct_slice.v: $(SLICE_ECO)/6_final.v
+$(SLICE_VIEWS)/clct_slice.v: $(SLICE_ECO)/6_final.odb flow/common/views.tcl
 	mkdir -p $(@D)
-	cp $< $@
+	VIEW_DESIGN=$< VIEW_VERILOG=$@ $(OPENROAD) flow/common/views.tcl
 
-$(SLICE_VIEWS)/clct_slice.spef: $(SLICE_ECO)/6_final.spef
+$(SLICE_VIEWS)/clct_slice_supplies.v: $(SLICE_ECO)/6_final.odb flow/common/views.tcl
 	mkdir -p $(@D)
-	cp $< $@
+	VIEW_DESIGN=$< VIEW_VERILOG_SUPPLIES=$@ $(OPENROAD) flow/common/views.tcl
 
 $(SLICE_VIEWS)/clct_slice_%.sdc: $(SLICE_ECO)/6_final.odb flow/common/views.tcl constraints/clct_slice/clct_slice.sdc
 	mkdir -p $(@D)
 	VIEW_DESIGN=$< SIGNOFF_MODE=$* VIEW_LIBS="$(SLICE_LIBS_slow)" VIEW_SDC=constraints/clct_slice/clct_slice.sdc VIEW_SDC_OUT=$@ \
 	    $(OPENROAD) flow/common/views.tcl
+
+# Reached only through patterns, these would count as intermediate files,
+# which make deletes after the run.
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/clct_slice_$(corner).lib $(SLICE_VIEWS)/clct_slice_$(corner).spef)
 
 clean-slice:
 	rm -rf $(SLICE_WORK)
@@ -300,16 +324,24 @@ TOP_LAYOUT_LIBS_slow := $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SL
 TOP_LAYOUT_LIBS_fast := $(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SLICE_VIEWS)/clct_slice_fast.lib
 TOP_LAYOUT_LIBS_typ  := $(PLATFORM_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib  $(SLICE_VIEWS)/clct_slice_typ.lib
 
-# Mean register arrival of the routed slice at each corner, one a session
-$(TOP_INSERTION): $(SLICE_ECO)/6_final.odb $(SLICE_ECO)/6_final.spef flow/clct_top/slice_insertion.tcl \
-                  constraints/clct_slice/clct_slice.sdc $(BANK_LIBS)
+# Slice clock insertion at each corner, one a session, read from the slice's
+# hand-off views with the slew that the top's trunk cell gives its clock pin.
+# TOP_TRUNK_CELL is the trunk cell of flow/clct_top/clock.tcl.
+TOP_TRUNK_CELL       := sg13g2_buf_16
+TOP_INSERTION_INPUTS := $(addprefix $(SLICE_VIEWS)/,clct_slice.v clct_slice_slow.spef clct_slice_typ.spef clct_slice_fast.spef)
+$(TOP_INSERTION): $(TOP_INSERTION_INPUTS) flow/clct_top/slice_insertion.tcl constraints/clct_slice/clct_slice.sdc $(BANK_LIBS)
 	mkdir -p $(@D)
-	for corner in slow fast; do \
+	for corner in $(VIEW_CORNERS); do \
 	    libs="$(SLICE_LIBS_slow)"; \
 	    if [ $$corner = fast ]; then libs="$(SLICE_LIBS_fast)"; fi; \
-	    SIGNOFF_MODE=func CORNER=$$corner CORNER_LIBS="$$libs" SLICE_DB=$(SLICE_ECO)/6_final.odb \
-	        SLICE_SPEF=$(SLICE_ECO)/6_final.spef SLICE_SDC=constraints/clct_slice/clct_slice.sdc \
-	        $(OPENROAD) flow/clct_top/slice_insertion.tcl | grep -E "^$$corner " || exit 1; \
+	    if [ $$corner = typ ]; then libs="$(SLICE_LIBS_typ)"; fi; \
+	    export SIGNOFF_MODE=func CORNER=$$corner CORNER_LIBS="$$libs" TECH_LEF=$(PLATFORM_LEFS)/sg13g2_tech.lef \
+	        CELL_LEFS="$(PLATFORM_LEFS)/sg13g2_stdcell.lef $(PLATFORM_LEFS)/$(BANK).lef" TRUNK_CELL=$(TOP_TRUNK_CELL) \
+	        SLICE_NETLIST=$(SLICE_VIEWS)/clct_slice.v SLICE_SPEF=$(SLICE_VIEWS)/clct_slice_$$corner.spef \
+	        SLICE_SDC=constraints/clct_slice/clct_slice.sdc; \
+	    slew=$$($(OPENROAD) flow/clct_top/slice_insertion.tcl | sed -n 's/^slew //p'); \
+	    [ -n "$$slew" ] || exit 1; \
+	    CLOCK_PIN_SLEW=$$slew $(OPENROAD) flow/clct_top/slice_insertion.tcl | grep -E "^$$corner " || exit 1; \
 	done > $@
 	cat $@
 
@@ -334,7 +366,7 @@ $(TOP_STAMPS)/route: flow/clct_top/global_route.tcl flow/clct_top/slice_diodes.t
 	rm -f $(TOP_RESULTS)/5_1_grt.odb
 	touch $@
 
-top-cts: top-place slice-views $(TOP_STAMPS)/cts
+top-cts: top-place $(SLICE_VIEW_FILES) $(TOP_STAMPS)/cts
 	$(TOP_LAYOUT_ORFS) cts
 	$(call TOP_CLOCK_ARRIVAL,$(TOP_RESULTS)/4_cts.odb,)
 
@@ -360,12 +392,11 @@ $(TOP_WORK)/routed.png: $(TOP_RESULTS)/6_final.odb scripts/layout_image.py $(SLI
 	python3 scripts/layout_image.py $(@:.png=.def) $@ $(TOP_LEFS)/sg13g2_tech.lef \
 	    $(TOP_LEFS)/sg13g2_stdcell.lef $(abspath $(SLICE_VIEWS))/clct_slice.lef
 
-# Hand-off views of the routed top: abstract, one Liberty view a corner,
-# each written in a session of its own, GDS, netlist, parasitics and the
-# constraints of every mode
+# Hand-off views of the routed top, as for the slice
 TOP_VIEWS      := $(TOP_WORK)/views
-TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,clct_top.lef clct_top_slow.lib clct_top_fast.lib clct_top_typ.lib \
-                                            clct_top.gds clct_top.v clct_top.spef clct_top.sdc)
+TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,clct_top.lef clct_top.gds clct_top.v clct_top_supplies.v \
+                      $(foreach corner,$(VIEW_CORNERS),clct_top_$(corner).lib clct_top_$(corner).spef) \
+                      $(foreach mode,func mbist shift,clct_top_$(mode).sdc))
 top-views: top-final
 	$(MAKE) --no-print-directory $(TOP_VIEW_FILES)
 
@@ -373,31 +404,36 @@ $(TOP_VIEWS)/clct_top.lef: $(TOP_RESULTS)/6_final.odb flow/common/views.tcl
 	mkdir -p $(@D)
 	VIEW_DESIGN=$< VIEW_LEF=$@ $(OPENROAD) flow/common/views.tcl
 
-$(TOP_VIEWS)/clct_top_%.lib: $(TOP_RESULTS)/6_final.odb flow/common/views.tcl constraints/clct_top/clct_top.sdc \
-                              $(SLICE_VIEWS)/clct_slice_%.lib
+$(TOP_VIEWS)/clct_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/clct_top_%.spef flow/common/views.tcl \
+                              constraints/clct_top/clct_top.sdc $(SLICE_VIEWS)/clct_slice_%.lib
 	mkdir -p $(@D)
-	VIEW_DESIGN=$< VIEW_CORNER=$* VIEW_LIB=$@ VIEW_LIBS="$(TOP_LAYOUT_LIBS_$*)" VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+	VIEW_DESIGN=$< VIEW_CORNER=$* VIEW_LIB=$@ VIEW_LIBS="$(TOP_LAYOUT_LIBS_$*)" VIEW_SPEF=$(TOP_VIEWS)/clct_top_$*.spef \
 	    VIEW_SDC=constraints/clct_top/clct_top.sdc $(OPENROAD) flow/common/views.tcl
 
-# Reached only through the pattern above, the slice's Liberty views would
-# count as intermediate files, which make deletes after the run.
-.SECONDARY: $(addprefix $(SLICE_VIEWS)/,clct_slice_slow.lib clct_slice_fast.lib clct_slice_typ.lib)
+$(TOP_VIEWS)/clct_top_%.spef: $(TOP_RESULTS)/6_final.spef
+	mkdir -p $(@D)
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@
+	grep -q '^\*C_UNIT $(SPEF_SCALE_$*) PF' $@
 
 $(TOP_VIEWS)/clct_top.gds: $(TOP_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_VIEWS)/clct_top.v: $(TOP_RESULTS)/6_final.v
+$(TOP_VIEWS)/clct_top.v: $(TOP_RESULTS)/6_final.odb flow/common/views.tcl
 	mkdir -p $(@D)
-	cp $< $@
+	VIEW_DESIGN=$< VIEW_VERILOG=$@ $(OPENROAD) flow/common/views.tcl
 
-$(TOP_VIEWS)/clct_top.spef: $(TOP_RESULTS)/6_final.spef
+$(TOP_VIEWS)/clct_top_supplies.v: $(TOP_RESULTS)/6_final.odb flow/common/views.tcl
 	mkdir -p $(@D)
-	cp $< $@
+	VIEW_DESIGN=$< VIEW_VERILOG_SUPPLIES=$@ $(OPENROAD) flow/common/views.tcl
 
-$(TOP_VIEWS)/clct_top.sdc: constraints/clct_top/clct_top.sdc
+$(TOP_VIEWS)/clct_top_%.sdc: $(TOP_RESULTS)/6_final.odb flow/common/views.tcl constraints/clct_top/clct_top.sdc \
+                              $(SLICE_VIEWS)/clct_slice_slow.lib
 	mkdir -p $(@D)
-	cp $< $@
+	VIEW_DESIGN=$< SIGNOFF_MODE=$* VIEW_LIBS="$(TOP_LAYOUT_LIBS_slow)" VIEW_SDC=constraints/clct_top/clct_top.sdc \
+	    VIEW_SDC_OUT=$@ $(OPENROAD) flow/common/views.tcl
+
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/clct_top_$(corner).lib $(TOP_VIEWS)/clct_top_$(corner).spef)
 
 # ----------------------------------------------------------------------------
 # Checks of the routed top
@@ -417,6 +453,18 @@ IR_TOTAL_LIMIT  ?= 3.0
 check-ir-split:
 	python3 scripts/ir_split.py $(IR_SLICE_REPORT) $(IR_TOP_REPORT) \
 	    --level-limit $(IR_LEVEL_LIMIT) --total-limit $(IR_TOTAL_LIMIT)
+
+# The kit's antenna deck without its diode exemption, on each level's GDS
+PDK_ROOT     ?= /opt/pdk
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+.PHONY: check-antenna-strict
+check-antenna-strict:
+	status=0; \
+	python3 scripts/antenna_strict.py $(SLICE_ECO)/6_final.gds clct_slice $(BUILD)/antenna/clct_slice \
+	    --deck $(ANTENNA_DECK) || status=1; \
+	python3 scripts/antenna_strict.py $(TOP_RESULTS)/6_final.gds clct_top $(BUILD)/antenna/clct_top \
+	    --deck $(ANTENNA_DECK) || status=1; \
+	exit $$status
 
 clean-top:
 	rm -rf $(TOP_WORK)
@@ -438,15 +486,18 @@ check-top-placed:
 	    SLOW_LIBS="$(TOP_LIBS_slow)" $(OPENROAD) scripts/check_placed.tcl || exit 1; \
 	done 2>&1 | tee $(TOP_WORK)/check_placed.txt
 
-# Bank clock advance at both corners in every mode
+# Bank clock advance at both corners in every mode. A % in CLOCK_SPEF stands
+# for the corner's name in sign-off's parasitics.
 CLOCK_DB   ?= $(SLICE_RESULTS)/4_cts.odb
 CLOCK_SPEF ?=
 check-slice-clock:
 	for corner in slow fast; do \
 	    libs="$(SLICE_LIBS_slow)"; \
-	    if [ $$corner = fast ]; then libs="$(SLICE_LIBS_fast)"; fi; \
+	    name=slow_1p08V_125C; \
+	    if [ $$corner = fast ]; then libs="$(SLICE_LIBS_fast)"; name=fast_1p32V_m40C; fi; \
+	    spef="$(CLOCK_SPEF)"; \
 	    for mode in func mbist shift; do \
-	        CORNER=$$corner SIGNOFF_MODE=$$mode CHECK_DB=$(CLOCK_DB) SPEF=$(CLOCK_SPEF) FLOW_HOME=$(FLOW_HOME) \
+	        CORNER=$$corner SIGNOFF_MODE=$$mode CHECK_DB=$(CLOCK_DB) SPEF="$${spef//%/$$name}" FLOW_HOME=$(FLOW_HOME) \
 	        CORNER_LIBS="$$libs" LEVEL_SDC=constraints/clct_slice/clct_slice.sdc \
 	        $(OPENROAD) scripts/check_bank_clock.tcl || exit 1; \
 	    done; \
@@ -483,7 +534,8 @@ ci-function:
 
 ci-early: ci-place top-synth
 	$(SIGNOFF_CI) signoff/clct_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out $(CI_OUT)/clct_slice.early
-	$(SIGNOFF_CI) signoff/clct_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/clct_top.early
+	$(SIGNOFF_CI) signoff/clct_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D slice_views=$(SLICE_PLACED_VIEWS) \
+	    --out $(CI_OUT)/clct_top.early
 
 FORCE:
 
@@ -500,22 +552,73 @@ include mk/timing.mk
 # ============================================================================
 
 # Both levels rebuilt to GDS with their hand-off views, the sign-off command
-# run on each, then the project's own checks. A failing step does not stop
-# the others, and the target fails at the end if any step failed.
-SIGNOFF_RUN := signoff run -j $(NUM_CORES) --record
-OWN_CHECKS  := check-slice-floorplan check-macro-slack scan-shift-slice four-state check-top-floorplan \
-               scan-shift-top bist-netlist flat-timing check-tm2-spacing check-ir-split
+# run on each, then the project's own checks. The slice's sign-off run goes
+# on while the top is laid out. A failing step does not stop the others, and
+# the target fails at the end if any step failed. The own timing checks read
+# sign-off's extraction.
+SIGNOFF_RUN     := signoff run -j $(NUM_CORES) --record
+SIGNOFF_STATUS  := $(BUILD)/signoff_status
+SLICE_PARASITICS = $(BUILD)/signoff/clct_slice/parasitics
+OWN_CHECKS      := check-slice-floorplan check-macro-slack scan-shift-slice four-state check-top-floorplan \
+                   scan-shift-top bist-netlist flat-timing check-tm2-spacing check-ir-split check-antenna-strict
 
-.PHONY: views signoff
+.PHONY: views signoff signoff-slice signoff-top handoff
 views: slice-views top-views
 
-signoff: views
+signoff-slice: $(SLICE_VIEW_FILES)
+	mkdir -p $(SIGNOFF_STATUS)
+	$(SIGNOFF_RUN) signoff/clct_slice.toml > $(SIGNOFF_STATUS)/clct_slice.log 2>&1; \
+	    echo $$? > $(SIGNOFF_STATUS)/clct_slice
+	tail -n 3 $(SIGNOFF_STATUS)/clct_slice.log
+
+signoff-top: top-views
+	mkdir -p $(SIGNOFF_STATUS)
+	$(SIGNOFF_RUN) signoff/clct_top.toml > $(SIGNOFF_STATUS)/clct_top.log 2>&1; \
+	    echo $$? > $(SIGNOFF_STATUS)/clct_top
+	tail -n 3 $(SIGNOFF_STATUS)/clct_top.log
+
+signoff: slice-views
+	rm -rf $(SIGNOFF_STATUS)
+	mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory signoff-slice & \
+	$(MAKE) --no-print-directory top-views; \
+	top_views=$$?; \
+	wait $$!; \
+	[ $$top_views -eq 0 ]
+	$(MAKE) --no-print-directory signoff-top
 	status=0; \
-	$(SIGNOFF_RUN) signoff/clct_slice.toml || status=1; \
-	$(SIGNOFF_RUN) signoff/clct_top.toml || status=1; \
+	for level in clct_slice clct_top; do \
+	    [ "$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null)" = 0 ] || { echo "FAIL signoff $$level"; status=1; }; \
+	done; \
 	$(MAKE) --no-print-directory check-slice-clock CLOCK_DB=$(SLICE_ECO)/6_final.odb \
-	    CLOCK_SPEF=$(SLICE_ECO)/6_final.spef || { echo "FAIL check-slice-clock"; status=1; }; \
+	    CLOCK_SPEF=$(SLICE_PARASITICS)/%.spef || { echo "FAIL check-slice-clock"; status=1; }; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+
+# Views of both levels with sign-off's parasitics, the flat timing reports
+# and the simulation results, copied into one folder with a manifest. RUN
+# names the run that made them.
+RUN     ?= local
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES = \
+	$(foreach file,$(SLICE_VIEW_FILES),clct_slice/$(notdir $(file))=$(file)) \
+	$(foreach file,$(TOP_VIEW_FILES),clct_top/$(notdir $(file))=$(file)) \
+	$(foreach level,clct_slice clct_top,$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C, \
+	    $(level)/signoff_$(corner).spef=$(BUILD)/signoff/$(level)/parasitics/$(corner).spef)) \
+	$(foreach level,clct_slice clct_top,$(level)/signoff_report.json=$(BUILD)/signoff/$(level)/report.json) \
+	$(foreach file,summary.txt clock_arrival.txt port_groups.txt \
+	    $(foreach mode,func mbist shift,$(foreach corner,slow fast,$(mode)_$(corner).rpt)), \
+	    flat_timing/$(file)=$(FLAT_DIR)/$(file)) \
+	simulation/bist_netlist.log=$(SIM_CHECKS)/bist/bist.log \
+	simulation/scan_shift_slice.log=$(SIM_CHECKS)/scan_slice/scan.log \
+	simulation/scan_shift_top.log=$(SIM_CHECKS)/scan_top/scan.log \
+	simulation/four_state.log=$(SIM_CHECKS)/four_state/four_state.log
+
+handoff:
+	python3 scripts/handoff.py $(HANDOFF) --run $(RUN) $(HANDOFF_FILES)

@@ -4,6 +4,10 @@
 include = "signoff/clct_top.limits.toml"
 design  = "designs/clct_top.json"
 
+# The slice's hand-off views; CI's early run names the placed slice's views instead
+[vars]
+slice_views = "build/clct_slice/views"
+
 [files]
 synth = "build/clct_top/results/ihp-sg13g2/clct_top/base/1_2_yosys.v"
 odb   = "build/clct_top/results/ihp-sg13g2/clct_top/base/6_final.odb"
@@ -48,9 +52,9 @@ lib  = { slow = "build/kit/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib",
 
 [[macro]]
 name = "clct_slice"
-lef  = "build/clct_slice/views/clct_slice.lef"
-gds  = "build/clct_slice/views/clct_slice.gds"
-lib  = { slow = "build/clct_slice/views/clct_slice_slow.lib", fast = "build/clct_slice/views/clct_slice_fast.lib", typical = "build/clct_slice/views/clct_slice_typ.lib" }
+lef  = "$slice_views/clct_slice.lef"
+gds  = "$slice_views/clct_slice.gds"
+lib  = { slow = "$slice_views/clct_slice_slow.lib", fast = "$slice_views/clct_slice_fast.lib", typical = "$slice_views/clct_slice_typ.lib" }
 
 # ============================================================================
 # Netlist
