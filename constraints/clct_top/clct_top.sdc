@@ -44,7 +44,11 @@ set_timing_derate -late  -net_delay  1.05
 # Drivers and loads
 # ============================================================================
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off views leave every port undriven, because write_timing_model
+# would count the driver into every arc of the view.
+if {![info exists ::abstract_views]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # ============================================================================
