@@ -12,33 +12,187 @@ TROUTDALE-CLCT Integration Notes
 Block in the chip
 =================
 
-TROUTDALE-CLCT is a hard block of about 4,020 x 2,130 um in IHP SG13G2. It sits
-on a muon endcap chamber board beside the link deserializer, which abuts its
-south edge, delivers the comparator hits of one chamber and takes back two
-trigger primitives per crossing. APB, scan and test pins are on the west edge.
-The north and east edges carry no pins. The block is delivered as the top
-``clct_top``, which contains four instances of the hardened slice
-``clct_slice`` and 16 SRAM macros.
+TROUTDALE-CLCT is a hard block of 4,026.24 x 2,029.86 um in IHP SG13G2 (run
+top_run1). It sits on a muon endcap chamber board beside the link
+deserializer, which abuts its south edge, delivers the comparator hits of one
+chamber and takes back two trigger primitives per crossing. APB, scan and test
+pins are on the west edge. The north and east edges carry no signal pins. The
+block is delivered as the top ``clct_top``, which contains four instances of
+the hardened slice ``clct_slice`` and 16 SRAM macros.
+
+The four slices (980.16 x 1,761.48 um each) stand in a row along the north
+edge, ``u_slice0`` at the west, with plain channels of 29.76 to 30.24 um
+between them. The top's own logic fills a band of 249.48 um along the south
+edge, under the slices.
 
 The ports, registers and their behaviour are specified in the *TROUTDALE-CLCT
-Interface Specification*. These notes cover what the chip must provide and what
-it receives.
+Interface Specification*. These notes cover what the chip must provide, what
+it receives and what the hand-off contains.
 
-Abutment with the deserializer
-==============================
+Pins
+====
 
-The south edge carries 293 pins at a pitch of about 13.7 um in the
-deserializer's own order, which is layer-major and half-strip ascending. From
-west to east the order is ``hit_valid``, ``hit_frame``, ``hit_data[0]`` to
-``hit_data[127]``, ``clk``, ``rst_n``, ``hit_data[128]`` to
-``hit_data[255]``, ``prim_valid`` and ``prim_data[0]`` to
-``prim_data[31]``. The order is fixed, and the Interface Specification
-(section Pin placement) gives the position of each pin. The exact pin
-coordinates and layers are in the LEF.
+South edge
+----------
 
-The deserializer and the core share ``clk``. The block's inputs and outputs
-are timed with the budgets listed below, counted from the mean arrival of each
-clock at the block's registers. Each input and output is one register from its pin.
+The south edge carries 293 pins in the deserializer's own order, which is
+layer-major and half-strip ascending. Each pin is a Metal4 shape of 0.20 x
+1.00 um at the die edge, and the pins stand at a pitch of 13.44 um. The table
+below gives the order from west to east as flow/clct_top/floorplan.tcl places
+it, with the distance of each pin's centre from the west die edge.
+
+==========  ===========================================  =====  ======================
+Positions   Pins, west to east                           Count  Centre (um)
+==========  ===========================================  =====  ======================
+0           ``hit_valid``                                1      14.40
+1           ``hit_frame``                                1      27.84
+2 to 129    ``hit_data[0]`` to ``hit_data[127]``         128    41.28 to 1,748.16
+130         ``clk``                                      1      1,761.60
+131         ``rst_n``                                    1      1,775.04
+132 to 259  ``hit_data[128]`` to ``hit_data[255]``       128    1,788.48 to 3,495.36
+260         ``prim_valid``                               1      3,508.80
+261 to 292  ``prim_data[0]`` to ``prim_data[31]``        32     3,522.24 to 3,938.88
+==========  ===========================================  =====  ======================
+
+Pin ``n`` lies at 14.40 + 13.44 n um. The order is fixed by the Interface
+Specification (section Pin placement), and the exact shapes are in the LEF.
+
+West edge
+---------
+
+The west edge carries 128 pins in the band, each a Metal3 shape of 1.00 x
+0.20 um at the die edge, at a pitch of 1.68 um. The table below gives the
+order from south to north as the floorplan script places them, with the
+height of each pin's centre above the south die edge.
+
+==========  ============================================  =====  ================
+Positions   Pins, south to north                          Count  Centre (um)
+==========  ============================================  =====  ================
+0           ``pclk``                                      1      9.24
+1           ``presetn``                                   1      10.92
+2 to 13     ``apb_addr[0]`` to ``apb_addr[11]``           12     12.60 to 31.08
+14          ``apb_enable``                                1      32.76
+15 to 46    ``apb_rdata[0]`` to ``apb_rdata[31]``         32     34.44 to 86.52
+47 to 49    ``apb_ready``, ``apb_sel``, ``apb_slverr``    3      88.20 to 91.56
+50 to 81    ``apb_wdata[0]`` to ``apb_wdata[31]``         32     93.24 to 145.32
+82          ``apb_write``                                 1      147.00
+83, 84      ``test_mode``, ``scan_en``                    2      148.68, 150.36
+85 to 104   ``scan_in[0]`` to ``scan_in[19]``             20     152.04 to 183.96
+105 to 124  ``scan_out[0]`` to ``scan_out[19]``           20     185.64 to 217.56
+125 to 127  ``mbist_done``, ``mbist_en``, ``mbist_fail``  3      219.24 to 222.60
+==========  ============================================  =====  ================
+
+The APB group sits beside the APB slave at the west end of the band. The
+Interface Specification fixes the two groups. The order inside each group is
+that of the floorplan script, which takes the names by pattern and sorts the
+names of each pattern.
+
+Clocks
+======
+
+The block has two clocks, which are listed below.
+
+===========  ======  ============================  ==========================================
+Pin          Edge    Frequency                     Use
+===========  ======  ============================  ==========================================
+``clk``      south   120.24 MHz, 50 MHz in shift   core clock, three cycles per crossing
+``pclk``     west    50 MHz                        APB clock, asynchronous to ``clk``
+===========  ======  ============================  ==========================================
+
+``clk`` must be locked to the 40.08 MHz bunch crossing rate, because the core
+counts a crossing as three clock cycles. The crossing rate itself is no clock
+of the block. The grid phase travels with the data to the slices on
+``win_phase``.
+
+A root buffer at the ``clk`` pin drives two branches. The slice trunk runs
+along the north edge of the band to the four slice clock pins through a
+centre buffer, a branch buffer between each pair of slices and a driver under
+each pin, all ``sg13g2_buf_16``. The top's register tree hangs behind a delay
+line, which makes the top registers see the edge one slice insertion delay
+after the slice clock pins. Slice and top registers then meet at one mean
+arrival, from which every port budget counts.
+
+The top derives the slice insertion delay from the slice's hand-off views.
+The make target ``build/clct_top/slice_insertion.txt`` runs
+flow/clct_top/slice_insertion.tcl at the slow, typical and fast corners, one
+corner a session. It links the slice's netlist for timing with the view's
+SPEF of that corner, reads the slice SDC without the port driving cell, as
+the Liberty view is written, gives the clock port the slew that the top's
+trunk cell (``sg13g2_buf_16``) drives into it, and takes the mean clock
+arrival at the slice's registers. The clock script sizes the delay line from
+the slow and fast figures, and ``flow/clct_top/clock_arrival.tcl`` then holds
+each slice clock pin to within 0.125 ns of that lead at both corners. The
+table below gives the figures in ``func`` mode.
+
+=======  ============================  =====================  ======================  ============
+Corner   Slice insertion, views (ns)   Slice clock pins (ns)  Top registers' mean     Lead (ns)
+                                                              (ns)
+=======  ============================  =====================  ======================  ============
+slow     1.582                         see runs/              see runs/               see runs/
+fast     see runs/                     see runs/              see runs/               see runs/
+=======  ============================  =====================  ======================  ============
+
+The insertion of 1.582 ns at the slow corner is measured on the views of the
+slice of run trial5 without the port driving cell. The earlier figure of
+2.048 ns, with which the top of run top_run1 was laid out, included the
+driving cell that the slice SDC puts on the clock port. It put the slice
+registers about 0.4 to 0.5 ns ahead of the top's in the flat run, where the
+mean clock arrival of the whole design came to 2.597 ns at the slow corner
+against 2.998 ns for the top's own registers. This is the cause of the flat
+hold misses in section Known limits.
+
+``pclk`` has its own tree, which serves the APB slave alone.
+
+Resets
+======
+
+Both resets are asserted asynchronously and released through two-flop
+synchronizers in their own domain. Both clocks must run while either reset is
+low. The table below gives each reset's minimum length, which the Interface
+Specification (section Resets) derives, and what it does alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 16 62
+
+   * - Pin
+     - Domain
+     - Minimum
+     - Alone
+   * - ``rst_n``
+     - ``clk``
+     - 8 ``clk`` cycles (66.5 ns)
+     - Returns every core register of the top and, through one retiming flop
+       each, of the slices to its reset value. The grid restarts at phase 0,
+       and the slot counters and fill counts restart. SRAM contents are kept
+       but not trusted. Hits are dropped, ``prim_valid`` and ``prim_data``
+       stay low, ``mbist_done`` and ``mbist_fail`` are low, and APB accesses
+       end with ``apb_slverr`` and change nothing. The top leaves reset two or
+       three ``clk`` edges after ``rst_n`` rises, and the slices one cycle
+       later.
+   * - ``presetn``
+     - ``pclk``
+     - 4 ``pclk`` cycles (80 ns)
+     - Returns the APB side to idle and drops a pending request. ``apb_ready``,
+       ``apb_slverr`` and ``apb_rdata`` are low. The held address, write data
+       and direction keep their values. The core is not reset. An access begun
+       after the release waits until the synchronizers have settled and is
+       then performed.
+
+With ``test_mode`` at 1 the reset pins drive the resets directly, bypassing
+the synchronizers, and the same minimum lengths apply. The Interface
+Specification gives the outcome of each reset in every phase of an APB
+access.
+
+Timing budgets
+==============
+
+Block pins
+----------
+
+The block's inputs and outputs are timed with the budgets listed below,
+counted from the mean arrival of each clock at the block's registers. Each
+hit input and primitive output is one register from its pin.
 
 =================================  ==========  ==================  ==========================
 Interface                          Clock       Outside, max        Outside, min
@@ -55,86 +209,261 @@ board, so they get 30% of their clock's period. On ``clk`` these are
 ``rst_n``, ``test_mode``, ``scan_en``, ``mbist_done``, ``mbist_fail`` and scan
 chains 0 to 18, and on ``pclk`` they are ``presetn`` and scan chain 19. In scan
 shift ``clk`` runs at 20 ns, which gives its pins 6.0 ns. ``mbist_en`` is a
-static level with no budget.
+static level with no budget. The block is timed with an ``sg13g2_buf_4``
+driving each input and a load of 10 fF on each output.
 
-The block is timed with an ``sg13g2_buf_4`` driving each input and a load of
-10 fF on each output.
+Slice ports
+-----------
 
-The deserializer sends a crossing as three words with ``hit_frame`` on word
-0. A slip of the frame is absorbed by the alignment buffer at the cost of at
-most one crossing, and it is counted in ``SLIP_COUNT``.
+Every slice port is registered on both sides of the boundary. The slice
+constraints give the outside, which is the top's register and the route across
+the band, 35% of the period each way, and the slice keeps 65% for its port
+buffer and register. At 8.3166 ns the outside is 2.911 ns and the inside 5.156
+ns after the setup uncertainty of 0.25 ns. In shift, at 20 ns, the outside is
+7.0 ns. The table below lists the port groups, with the worst figures of the
+flat run split where each path enters the receiving level, as ``make
+flat-timing`` writes them to ``port_groups.txt``.
 
-Clocks and resets
-=================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 14 21 21
 
-The clock and reset pins are listed below.
+   * - Port group
+     - Dir
+     - Outside, max (ns)
+     - Outside, min (ns)
+     - Flat run, top side (ns)
+     - Flat run, slice side (ns)
+   * - ``win_*``
+     - in
+     - 2.911
+     - 0
+     - pending flat run
+     - pending flat run
+   * - ``cfg_*``
+     - in
+     - 2.911
+     - 0
+     - pending flat run
+     - pending flat run
+   * - ``bist_*`` commands
+     - in
+     - 2.911
+     - 0
+     - pending flat run
+     - pending flat run
+   * - ``rst_n``
+     - in
+     - 2.911
+     - 0
+     - pending flat run
+     - pending flat run
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - in
+     - 2.911 (7.0 in shift)
+     - 0
+     - pending flat run
+     - pending flat run
+   * - ``cand_*``, ``stat_*``
+     - out
+     - 2.911
+     - 0
+     - pending flat run
+     - pending flat run
+   * - ``bist_fail``
+     - out
+     - 2.911
+     - 0
+     - pending flat run
+     - pending flat run
+   * - ``scan_out``
+     - out
+     - 2.911 (7.0 in shift)
+     - 0
+     - pending flat run
+     - pending flat run
 
-===========  ======  ===============  ===========================================
-Pin          Edge    Frequency        Use
-===========  ======  ===============  ===========================================
-``clk``      south   120.24 MHz       core clock, three cycles per crossing
-``rst_n``    south                    core reset, active low
-``pclk``     west    50 MHz           APB clock, asynchronous to ``clk``
-``presetn``  west                     APB reset, active low
-===========  ======  ===============  ===========================================
-
-``clk`` must be a 120.24 MHz clock locked to the 40.08 MHz bunch crossing
-rate, since the core counts crossings as three clock cycles. Both clocks run at
-50 MHz in scan shift.
-
-Both resets may be asserted at any time, asynchronously, and are released
-through synchronizers inside the block. ``rst_n`` must stay low for at least
-8 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles, and both
-clocks must run while either reset is low. The resets are independent, and
-either may be applied alone. While the core is in reset, hits are dropped,
-``prim_valid`` stays low and APB accesses end with ``apb_slverr``. The core
-takes two or three ``clk`` cycles after ``rst_n`` rises to leave reset.
+The slice's own sign-off holds it to these budgets. Hold across the boundary
+is judged only in the flat run.
 
 Mode pins
 =========
 
 The three mode pins are static levels, which the chip sets as listed below.
 
-=========  =============  ===========  ============
-Mode       ``test_mode``  ``scan_en``  ``mbist_en``
-=========  =============  ===========  ============
-``func``   0              0            0
-``mbist``  0              0            1
-``shift``  1              1            0
-=========  =============  ===========  ============
+=========  =============  ===========  ============  ===================================
+Mode       ``test_mode``  ``scan_en``  ``mbist_en``  Clocks
+=========  =============  ===========  ============  ===================================
+``func``   0              0            0             ``clk`` 120.24 MHz, ``pclk`` 50 MHz
+``mbist``  0              0            1             ``clk`` 120.24 MHz, ``pclk`` 50 MHz
+``shift``  1              1            0             both 50 MHz
+=========  =============  ===========  ============  ===================================
 
-``test_mode`` at 1 lets the reset pins drive the resets directly, bypassing
-the synchronizers, so that scan test controls them. ``scan_en`` at 1 shifts
-the chains and forces every clock gate on. ``mbist_en`` is synchronized inside
-the block, so it needs no timing against ``clk``, and it must stay high until
-``mbist_done`` rises.
+``test_mode`` at 1 lets the reset pins drive the resets directly. ``scan_en``
+at 1 shifts the chains and forces every clock gate on. ``mbist_en`` is
+synchronized inside the block, so it needs no timing against ``clk``, and it
+must stay high until ``mbist_done`` rises.
+
+Power grid
+==========
+
+Each level carries its own grid, and the top joins the slices from above. The
+table below lists the layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 62
+
+   * - Level
+     - Layer
+     - Width, pitch
+     - Use
+   * - slice
+     - Metal1
+     - 0.44 um
+     - rails along the cell rows
+   * - slice
+     - Metal5
+     - 2.0 um, 30 um
+     - horizontal straps over each bank, crossing the bank's Metal4 supply
+       pins and reaching up to TopMetal1
+   * - slice
+     - TopMetal1
+     - 2.2 um, 75.6 um
+     - vertical straps over the whole slice, the slice's supply pins
+   * - top
+     - Metal1
+     - 0.44 um
+     - rails along the cell rows of the band
+   * - top
+     - TopMetal1
+     - 2.2 um, 75.6 um
+     - vertical straps over the band and in the channels between slices
+   * - top
+     - TopMetal2
+     - 4.0 um, 60 um
+     - horizontal straps across the whole block, the block's supply pins
+
+The pitches are those of one net, and ``VDD`` and ``VSS`` alternate. The
+supply pins of each level are listed below.
+
+==========  ==================================  ===========  =================================
+Level       Pins                                Layer        Connection
+==========  ==================================  ===========  =================================
+top         ``VDD``, ``VSS``                    TopMetal2    the chip's grid, from above
+slice       ``VDD``, ``VSS``                    TopMetal1    the top's TopMetal2 straps
+bank        ``VDD!``, ``VDDARRAY!``, ``VSS!``   Metal4       the slice's Metal5 straps,
+                                                             ``VDD!`` and ``VDDARRAY!`` to
+                                                             ``VDD``, ``VSS!`` to ``VSS``
+==========  ==================================  ===========  =================================
+
+The top joins each slice with TopMetal1 to TopMetal2 vias wherever its
+TopMetal2 straps cross the slice's TopMetal1 straps. The chip connects its
+grid to the TopMetal2 straps from above or at the block edge. TopMetal2 lines
+stay 4 um wide, under the 5 um above which the kit's wide-line spacing TM2.bR
+applies. Chip straps placed beside them keep 5 um of spacing where either
+line is wider than 5 um and they run side by side for over 50 um.
+
+The static IR-drop limit of 3% a rail is shared between the levels, since the
+top's drop to a slice's straps and the slice's own drop add. Each level gets
+1.5%, which is the limit of its own sign-off run, and ``make check-ir-split``
+(scripts/ir_split.py) adds the two sign-off figures of each rail and holds
+them to both limits. The figures below are those of run top_run1, with the
+slice of run trial5, each slice drawing its own sign-off power of 62.1 mW in
+the top's run.
+
+======  =========  =======  =======  =========
+Rail    Slice (%)  Top (%)  Sum (%)  Limit (%)
+======  =========  =======  =======  =========
+VDD     0.088      0.149    0.238    3.0
+VSS     0.096      0.140    0.236    3.0
+======  =========  =======  =======  =========
+
+The top's drop is counted from its TopMetal2 straps. The chip grid's drop to
+those straps comes on top of these figures and belongs to the chip's budget.
+
+Test
+====
 
 Scan chains
-===========
+-----------
 
 The block has 20 scan chains. Every flop is on a chain, no chain holds more
-than 1,000 flops, and no chain crosses a slice boundary. The chains and their
-place in the layout are listed below.
+than 1,000 flops, and no chain crosses a slice boundary.
+``flow/common/scan_stitch.tcl`` builds the chains of each level after global
+placement. It takes the flops of each clock domain in rows of 40 um, west to
+east and back, and cuts them into equal chains. The chains are listed below
+with their lengths in the routed databases of runs trial5 (slice) and
+top_run1 (top), which the scan shift simulation measured again.
 
-========  ===========================  ==========  ======================================
-Chain     Flops                        Clock       Place
-========  ===========================  ==========  ======================================
-0 to 3    slice 0 (``u_slice0``)       ``clk``     westmost slice, ports on its south edge
-4 to 7    slice 1 (``u_slice1``)       ``clk``     second slice from the west
-8 to 11   slice 2 (``u_slice2``)       ``clk``     third slice from the west
-12 to 15  slice 3 (``u_slice3``)       ``clk``     eastmost slice
-16 to 18  top logic                    ``clk``     top band along the south edge
-19        APB slave                    ``pclk``    west end of the top band
-========  ===========================  ==========  ======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 12 16 28
 
-Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``, both on the west edge.
-The slice chains enter and leave each slice on its south edge and cross the top
-band to the west pins. Shift both clocks at 50 MHz with ``test_mode`` and
-``scan_en`` at 1 and ``mbist_en`` at 0. The chain lengths are written by the
-flow with the netlist.
+   * - Chains
+     - Top pins
+     - Clock
+     - Flops a chain
+     - Place
+   * - 0 to 3
+     - ``scan_in[0:3]``, ``scan_out[0:3]``
+     - ``clk``
+     - 604
+     - ``u_slice0``
+   * - 4 to 7
+     - ``scan_in[4:7]``, ``scan_out[4:7]``
+     - ``clk``
+     - 604
+     - ``u_slice1``
+   * - 8 to 11
+     - ``scan_in[8:11]``, ``scan_out[8:11]``
+     - ``clk``
+     - 604
+     - ``u_slice2``
+   * - 12 to 15
+     - ``scan_in[12:15]``, ``scan_out[12:15]``
+     - ``clk``
+     - 604
+     - ``u_slice3``
+   * - 16 to 18
+     - ``scan_in[16:18]``, ``scan_out[16:18]``
+     - ``clk``
+     - 763
+     - top band
+   * - 19
+     - ``scan_in[19]``, ``scan_out[19]``
+     - ``pclk``
+     - 87
+     - APB slave, west end of the band
+
+The chains hold 12,040 flops, 2,416 in each slice and 2,376 in the top. Chain
+``c`` of slice ``s`` runs from top pin ``scan_in[4s+c]`` through the slice's
+``scan_in[c]`` and ``scan_out[c]`` to top pin ``scan_out[4s+c]``. Every scan
+input has a buffer at its port, and no chain ends on the first stage of a
+synchronizer.
+
+Shift
+-----
+
+The chains are shifted as follows:
+
+#. Hold ``mbist_en`` at 0, and ``rst_n`` and ``presetn`` at 1.
+#. Set ``test_mode`` and ``scan_en`` to 1. The reset pins then drive the
+   resets directly, and every clock gate is open.
+#. Run ``clk`` and ``pclk`` at 50 MHz or slower. Chains 0 to 18 shift on the
+   rising edge of ``clk`` and chain 19 on the rising edge of ``pclk``.
+#. Change ``scan_in`` away from the rising edge and read ``scan_out`` before
+   the next one. The shift simulation changes the inputs on the falling edge
+   and reads the outputs on the next falling edge.
+#. Shift 763 cycles to load or unload every chain.
+
+``make scan-shift-top`` and ``make scan-shift-slice`` trace each chain through
+the routed netlist, then shift a marker and a pseudo-random pattern of twice
+its length through every chain. Both pass on the netlists of runs trial5 and
+top_run1.
 
 Memory BIST
-===========
+-----------
 
 The block tests its own 16 banks with March C- at the core clock. The test is
 run as follows:
@@ -143,55 +472,255 @@ run as follows:
    proved, in which case set bit 1.
 #. Raise ``mbist_en`` with ``clk`` running at 120.24 MHz and the core out of
    reset.
-#. Wait for ``mbist_done``, which rises within 6,000 ``clk`` cycles.
+#. Wait for ``mbist_done``, which rises at the 5,134th ``clk`` edge after
+   ``mbist_en`` rises at the pin, or at the 5,135th when its synchronizer
+   resolves late. The limit is 6,000 cycles.
 #. Read ``mbist_fail``, or ``STATUS`` and ``BIST_FAIL_MAP`` over APB. Bit
    ``4s + b`` of the map marks bank ``b`` of slice ``s``.
 #. Lower ``mbist_en``. This clears ``mbist_done`` and ``mbist_fail``.
    ``BIST_FAIL_MAP`` keeps the result until the next entry.
 
-The test overwrites the history that the delayed classes read, and no
-primitive is sent from the rise of ``mbist_en`` until the pipeline has drained
-after it falls. The delayed classes return once the history has filled again,
-which takes one crossing more than their lateness. With bit 1 of ``CONTROL``
-set, every bank must fail.
+The test takes 5,134 cycles on the routed netlists of runs top_run1 and trial5
+(``make bist-netlist``) and on the RTL (bench test ``mbist`` in the recorded
+sign-off run of top_run1). The test overwrites the history that the delayed
+classes read, and no primitive is sent from the rise of ``mbist_en`` until the
+pipeline has drained after it falls. The delayed classes return once the
+history has filled again, which takes one crossing more than their lateness.
+With bit 1 of ``CONTROL`` set, every bank must fail.
 
-Hand-off views
-==============
+Timing exceptions
+=================
+
+Neither level has a multicycle path or a disabled timing arc. The table below
+lists every other exception in constraints/, with its reason. The crossings
+are bounded by one ``clk`` period (8.3166 ns, or 20 ns in shift), and chip
+timing must keep them as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Exception
+     - Level, modes
+     - Reason
+   * - ``set_case_analysis`` on ``test_mode``
+     - both, ``func``, ``mbist``, ``shift``
+     - 0 in ``func`` and ``mbist``, 1 in ``shift``. It selects the bypass of
+       the reset synchronizers and of the slice's reset retiming flop.
+   * - ``set_case_analysis`` on ``scan_en``
+     - both, ``func``, ``mbist``, ``shift``
+     - 0 in ``func`` and ``mbist``, 1 in ``shift``. It selects the scan data
+       of every flop and opens the clock gates.
+   * - ``set_case_analysis`` on ``mbist_en``
+     - top, every mode
+     - A static level for the whole run, 1 in ``mbist`` and 0 otherwise.
+   * - ``set_case_analysis 0`` on ``u_slice*/cand_best[9]`` and
+       ``u_slice*/cand_second[9]``
+     - top, every mode
+     - Bit 2 of the template index is always 0 with three templates. The
+       slice ties it low, so its view has no arc to that pin, and the top
+       register behind it would count as unconstrained.
+   * - ``set_max_delay`` and ``set_false_path -hold`` from ``pclk`` to
+       ``u_regfile.u_request_sync.first_stage*``
+     - top, every mode
+     - The request level of the APB handshake enters a two-flop synchronizer.
+       The clocks are unrelated, so there is no hold check.
+   * - ``set_max_delay`` and ``set_false_path -hold`` from ``pclk`` to
+       ``u_regfile.access_*``
+     - top, every mode
+     - Address, write data and write flag are held by the APB slave until the
+       core takes them after the synchronized request.
+   * - ``set_max_delay`` and ``set_false_path -hold`` from ``clk`` to
+       ``u_apb.u_ack_sync.first_stage*`` and ``u_apb.u_alive_sync.first_stage*``
+     - top, every mode
+     - The acknowledge and core-alive levels enter two-flop synchronizers in
+       the APB slave.
+   * - ``set_max_delay`` and ``set_false_path -hold`` from ``clk`` to
+       ``u_apb.apb_rdata*`` and ``u_apb.apb_slverr*``
+     - top, every mode
+     - Read data and read error are held by the register file until the APB
+       slave takes them after the synchronized acknowledge.
+   * - ``set_false_path`` from ``clk`` through ``test_mode`` and ``scan_en``
+       to ``pclk``, and the reverse
+     - top, mode ``flow`` only
+     - Left free in the layout flow's own mode, the two test pins carry both
+       clocks, and each is a static level where it meets the other clock's
+       domain. Sign-off does not read this mode.
+
+Each ``set_max_delay`` uses ``-ignore_clock_latency``. The sign-off
+configuration of the top lists the synchronizers and the held words as
+crossings.
+
+Hand-off
+========
+
+Views
+-----
 
 The Makefile builds the views listed below for both levels from a clean
-checkout. The slice views serve the top's own flow, and the top views serve the
-chip.
+checkout, in ``build/LEVEL/views/``, where LEVEL is ``clct_slice`` or
+``clct_top``. ``make slice-views`` builds the slice's, ``make top-views`` the
+top's and ``make views`` both, and each file is also a make target of its own.
 
-=============  ==================================================================
-View           Contents
-=============  ==================================================================
-GDS            complete layout, the top with its slices and SRAM macros
-LEF            abstract with the pins, obstructions and the TopMetal2 supply straps
-Liberty        timing model at the slow, fast and typical corners
-Netlist        Verilog gate-level netlist with the scan chains
-SPEF           parasitics extracted at the slow (max RC), fast (min RC) and
-               typical corners
-SDC            constraints for each of the modes ``func``, ``mbist`` and ``shift``,
-               selected by the environment variable ``SIGNOFF_MODE``
-=============  ==================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
 
-The SDC of the top holds the I/O budgets of section Abutment with the
-deserializer and the crossings between ``clk`` and ``pclk``, which carry a
-``set_max_delay`` of one ``clk`` period with no hold check. Chip timing must
-keep these crossings as they are.
+   * - View
+     - Files
+     - Contents
+   * - GDS
+     - ``LEVEL.gds``
+     - The complete layout. The top's holds its slices and SRAM macros.
+   * - LEF
+     - ``LEVEL.lef``
+     - Abstract with the pins, the obstructions and the supply straps.
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - Timing model at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C. Each is
+       written in a session with its corner alone, through the built tree
+       with the SPEF view of its corner, from an SDC without the port driving
+       cell and without derates or uncertainty.
+   * - Netlist for timing
+     - ``LEVEL.v``
+     - Verilog gate-level netlist with the scan chains, without supply pins.
+   * - Netlist for LVS
+     - ``LEVEL_supplies.v``
+     - The same netlist with the supply pins of every cell.
+   * - SPEF
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - The flow's extraction, which uses the kit's rules as sign-off does,
+       with its capacitance scaled to each sign-off corner: 1.12 at slow, 1.0
+       at typical and 0.88 at fast.
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_mbist.sdc``, ``LEVEL_shift.sdc``
+     - The constraints of one mode, written out flat from
+       ``constraints/LEVEL/LEVEL.sdc``.
 
-Power connection
-================
+``make handoff`` copies both levels' views and the results listed below into
+``build/handoff`` (scripts/handoff.py). Its ``MANIFEST`` names the run (``make
+handoff RUN=NAME``) and the commit, and gives for each file its SHA-256
+checksum, the time it was made and the file it was copied from. A missing file
+stops the hand-off.
 
-The top carries its grid on TopMetal1 and TopMetal2, and its supply pins are
-the TopMetal2 straps of ``VDD`` and ``VSS``. The chip connects its grid to
-these straps from above or at the block edge. Inside the block, TopMetal2 joins
-the slices' TopMetal1 straps, and the slices join the SRAM supply pins
-``VDD!`` and ``VDDARRAY!`` to ``VDD`` and ``VSS!`` to ``VSS``.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
 
-The static IR-drop limit of the block is 3% a rail, counted from its TopMetal2
-straps to the cells and shared as 1.5% for the top and 1.5% for the slices.
-The chip grid's own drop to the straps comes on top of this and belongs to the
-chip's budget. Chip straps placed beside the block's TopMetal2 straps keep
-5 um of spacing where either line is wider than 5 um and they run side by side
-for over 50 um (TM2.bR).
+   * - Result
+     - Made by
+     - Files in ``build/handoff``
+   * - Sign-off extraction
+     - ``make signoff``
+     - ``LEVEL/signoff_CORNER.spef`` at each of the three corners, the
+       parasitics that the sign-off run and flat timing read
+   * - Sign-off reports
+     - ``make signoff``
+     - ``LEVEL/signoff_report.json``
+   * - Flat timing
+     - ``make flat-timing``
+     - ``flat_timing/``: the summary, the register clock arrivals, the slice
+       port groups and the report of every mode at slow and fast
+   * - BIST on the netlist
+     - ``make bist-netlist``
+     - ``simulation/bist_netlist.log``
+   * - Scan shift
+     - ``make scan-shift-slice``, ``make scan-shift-top``
+     - ``simulation/scan_shift_slice.log``, ``simulation/scan_shift_top.log``
+   * - Four-state reset run
+     - ``make four-state``
+     - ``simulation/four_state.log``
+
+What reads each view
+--------------------
+
+The slice's views serve the top's flow and checks, and the top's views serve
+the chip. The table below lists what in the project reads each slice view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Slice view
+     - Read by
+   * - LEF
+     - the top flow from the clock tree on, and the top's sign-off run in its
+       placement, routing and antenna checks
+   * - GDS
+     - the top flow, which merges it into the top's GDS, the top's drc and
+       lvs, and the top's levels check, which requires the slice's own run
+       to have passed on that same GDS and RTL
+   * - Liberty, each corner
+     - the top flow from the clock tree on, and the top's sign-off timing,
+       electrical and clock checks, which time each slice by its view alone
+   * - Netlist for timing
+     - the top flow's slice insertion step, ``make scan-shift-top`` and
+       ``make bist-netlist``
+   * - SPEF, each corner
+     - the slice's own Liberty view of that corner, and the top flow's slice
+       insertion step
+   * - Netlist for LVS, SDC of each mode
+     - no check
+
+Flat timing reads no hand-off view. It writes each level's netlist from its
+routed database, keeping the antenna diodes that the flow's netlist leaves
+out, and reads each level's sign-off extraction of the corner
+(``build/signoff/LEVEL/parasitics/``). No check of the project reads the
+top's views. The top's sign-off run reads its routed database and GDS, and
+the top's scan and BIST simulations read the flow's own netlist of the top.
+
+Known limits
+============
+
+The block is not signed off. The table below lists what the hand-off rests on
+and what has not been run, each with its reason. The list of open items is
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Limit
+   * - SRAM timing views
+     - Every slack of both levels, the bank clock advance (1.029 ns at slow,
+       0.414 ns at fast), the functional bank path slack (1.754 ns) and the
+       slice's Liberty views rest on the kit's timing views of
+       ``RM_IHPSG13_1P_512x64_c2_bm_bist`` at the slow, typical and fast
+       corners (run trial5).
+   * - Bank capacitance limit
+     - The kit's bank Liberty states the ``max_capacitance`` of ``A_DOUT`` in
+       farads (6.4e-14) under a pF unit, which would stop repair at every
+       driver. The flow and both sign-off runs read a run-time copy in
+       ``build/kit/``, which the Makefile writes with the same limit as
+       0.064 pF. Flat timing of the chip with the bank views needs the same
+       correction.
+   * - Flat hold
+     - Flat timing across both levels (runs trial5 and top_run1) meets setup
+       in every mode and corner, +0.097 ns at slow in ``func``, but misses
+       hold on the hit input registers ``u_framer.data0``, by 0.038 ns on one
+       endpoint at slow and 0.026 ns on three at fast. The cause is the
+       earlier slice insertion of 2.048 ns (section Clocks). The top's own
+       sign-off run meets hold (+0.036 ns).
+   * - Top DRC
+     - The kit's DRC deck has not run to its end on the top's GDS. The whole
+       run of top_run1 was stopped after 41 minutes with the well deck clean.
+       The slice's GDS inside it passes the deck (run trial5).
+   * - Top antenna deck
+     - The kit's antenna deck without its diode exemption (``make
+       check-antenna-strict``) has not been run on the top's GDS.
+   * - Slice power
+     - The slice's Liberty view carries no power. The top's power and IR-drop
+       runs of top_run1 count each slice at 62.1 mW, the figure of the
+       slice's own sign-off run.
+   * - Hand-off SPEF
+     - The SPEF views are the flow's extraction with scaled capacitance, and
+       the Liberty views are written from them. Flat timing reads the sign-off
+       runs' own extraction, which the hand-off folder carries beside them.
+   * - Scan capture
+     - Of the test modes only shift is timed. A capture cycle (``scan_en`` at
+       0 with ``test_mode`` at 1) is not timed, and no capture pattern has
+       been simulated.
+   * - Top sign-off
+     - The top's sign-off times each slice by its Liberty view, so it leaves
+       out the paths inside the slices. Flat timing covers them.
