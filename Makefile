@@ -346,14 +346,17 @@ $(TOP_INSERTION): $(TOP_INSERTION_INPUTS) flow/clct_top/slice_insertion.tcl cons
 	cat $@
 
 # Slice clock pins against the top registers' mean arrival at both corners
-# of a database: $(1) the database, $(2) its parasitics or nothing
+# of a database: $(1) the database, $(2) its parasitics, with % for the
+# corner's name, or nothing, $(3) the report
 TOP_CLOCK_ARRIVAL = for corner in slow fast; do \
 	    libs="$(TOP_LAYOUT_LIBS_slow)"; \
-	    if [ $$corner = fast ]; then libs="$(TOP_LAYOUT_LIBS_fast)"; fi; \
-	    SIGNOFF_MODE=func CORNER=$$corner CORNER_LIBS="$$libs" CHECK_DB=$(1) SPEF=$(2) FLOW_HOME=$(FLOW_HOME) \
-	        LEVEL_SDC=constraints/clct_top/clct_top.sdc SLICE_INSERTION=$(TOP_INSERTION) \
+	    name=slow_1p08V_125C; \
+	    if [ $$corner = fast ]; then libs="$(TOP_LAYOUT_LIBS_fast)"; name=fast_1p32V_m40C; fi; \
+	    spef="$(2)"; \
+	    SIGNOFF_MODE=func CORNER=$$corner CORNER_LIBS="$$libs" CHECK_DB=$(1) SPEF="$${spef//%/$$name}" \
+	        FLOW_HOME=$(FLOW_HOME) LEVEL_SDC=constraints/clct_top/clct_top.sdc SLICE_INSERTION=$(TOP_INSERTION) \
 	        $(OPENROAD) flow/clct_top/clock_arrival.tcl || exit 1; \
-	done 2>&1 | tee $(TOP_WORK)/clock_arrival.txt
+	done 2>&1 | tee $(3)
 
 $(TOP_STAMPS)/cts: flow/clct_top/clock_taps.tcl flow/clct_top/clock.tcl $(TOP_INSERTION)
 	mkdir -p $(@D)
@@ -368,7 +371,7 @@ $(TOP_STAMPS)/route: flow/clct_top/global_route.tcl flow/clct_top/slice_diodes.t
 
 top-cts: top-place $(SLICE_VIEW_FILES) $(TOP_STAMPS)/cts
 	$(TOP_LAYOUT_ORFS) cts
-	$(call TOP_CLOCK_ARRIVAL,$(TOP_RESULTS)/4_cts.odb,)
+	$(call TOP_CLOCK_ARRIVAL,$(TOP_RESULTS)/4_cts.odb,,$(TOP_WORK)/clock_arrival_cts.txt)
 
 # Global route first: overflow and timing there decide whether the detailed
 # router is started.
@@ -380,8 +383,14 @@ top-route: top-grt
 
 top-final: top-route
 	$(TOP_LAYOUT_ORFS) finish
-	$(call TOP_CLOCK_ARRIVAL,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef)
 	$(MAKE) --no-print-directory $(TOP_WORK)/routed.png
+
+# Slice clock pins of the routed top against its registers, with sign-off's
+# extraction of the top, since the slice's insertion is read at sign-off's
+# corner capacitance too
+.PHONY: check-top-clock
+check-top-clock:
+	$(call TOP_CLOCK_ARRIVAL,$(TOP_RESULTS)/6_final.odb,$(BUILD)/signoff/clct_top/parasitics/%.spef,$(TOP_WORK)/clock_arrival.txt)
 
 # Picture of the routed top
 TOP_LEFS := $(FLOW_HOME)/platforms/$(PLATFORM)/lef
@@ -465,6 +474,12 @@ check-antenna-strict:
 	python3 scripts/antenna_strict.py $(TOP_RESULTS)/6_final.gds clct_top $(BUILD)/antenna/clct_top \
 	    --deck $(ANTENNA_DECK) || status=1; \
 	exit $$status
+
+# Metal3 minimum area along the slice edges in the complete top GDS, which
+# the top's DRC run reads without the slice's via cells
+.PHONY: check-macro-edge-area
+check-macro-edge-area:
+	python3 scripts/macro_edge_area.py $(TOP_RESULTS)/6_final.gds clct_top clct_slice
 
 clean-top:
 	rm -rf $(TOP_WORK)
@@ -559,8 +574,9 @@ include mk/timing.mk
 SIGNOFF_RUN     := signoff run -j $(NUM_CORES) --record
 SIGNOFF_STATUS  := $(BUILD)/signoff_status
 SLICE_PARASITICS = $(BUILD)/signoff/clct_slice/parasitics
-OWN_CHECKS      := check-slice-floorplan check-macro-slack scan-shift-slice four-state check-top-floorplan \
-                   scan-shift-top bist-netlist flat-timing check-tm2-spacing check-ir-split check-antenna-strict
+OWN_CHECKS      := check-slice-floorplan check-macro-slack scan-shift-slice four-state check-top-floorplan check-top-clock \
+                   scan-shift-top bist-netlist flat-timing check-tm2-spacing check-ir-split check-antenna-strict \
+                   check-macro-edge-area
 
 .PHONY: views signoff signoff-slice signoff-top handoff
 views: slice-views top-views
