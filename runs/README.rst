@@ -129,6 +129,17 @@ estimate until extraction.
      - 0 (router), kit deck not finished
      - 6,829
      - band 25.9% at the end, channels 29.8 to 30.2 um
+   * - top_run2
+     - clct_top
+     - 7aca7e0, slice views of trial5 written one corner a session
+     - GDS, sign-off run without drc; flat timing
+     - +0.388
+     - 0.000
+     - +0.044 at fast; flat +0.074
+     - 0
+     - 0 (router), kit deck in its own run
+     - 7,363
+     - die 4,026.24 x 2,029.86 um
 
 2 Sizing
 ========
