@@ -241,9 +241,10 @@ $(SLICE_VIEWS)/clct_slice.gds: $(SLICE_ECO)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(SLICE_VIEWS)/clct_slice.v: $(SLICE_ECO)/6_final.odb flow/common/views.tcl
+# The netlist for timing keeps the antenna diodes, which load their nets
+$(SLICE_VIEWS)/clct_slice.v: $(SLICE_ECO)/6_final.odb scripts/flat_netlist.tcl
 	mkdir -p $(@D)
-	VIEW_DESIGN=$< VIEW_VERILOG=$@ $(OPENROAD) flow/common/views.tcl
+	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD) scripts/flat_netlist.tcl
 
 $(SLICE_VIEWS)/clct_slice_supplies.v: $(SLICE_ECO)/6_final.odb flow/common/views.tcl
 	mkdir -p $(@D)
@@ -428,9 +429,9 @@ $(TOP_VIEWS)/clct_top.gds: $(TOP_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_VIEWS)/clct_top.v: $(TOP_RESULTS)/6_final.odb flow/common/views.tcl
+$(TOP_VIEWS)/clct_top.v: $(TOP_RESULTS)/6_final.odb scripts/flat_netlist.tcl
 	mkdir -p $(@D)
-	VIEW_DESIGN=$< VIEW_VERILOG=$@ $(OPENROAD) flow/common/views.tcl
+	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD) scripts/flat_netlist.tcl
 
 $(TOP_VIEWS)/clct_top_supplies.v: $(TOP_RESULTS)/6_final.odb flow/common/views.tcl
 	mkdir -p $(@D)
@@ -617,16 +618,17 @@ signoff: slice-views
 # Hand-off
 # ============================================================================
 
-# Views of both levels with sign-off's parasitics, the flat timing reports
-# and the simulation results, copied into one folder with a manifest. RUN
-# names the run that made them.
+# Views of both levels, the flat timing reports and the simulation results,
+# copied into one folder with a manifest. The parasitics handed off are
+# sign-off's extraction of each corner, which flat timing reads, in place of
+# the flow's. RUN names the run that made them.
 RUN     ?= local
 HANDOFF := $(BUILD)/handoff
 HANDOFF_FILES = \
-	$(foreach file,$(SLICE_VIEW_FILES),clct_slice/$(notdir $(file))=$(file)) \
-	$(foreach file,$(TOP_VIEW_FILES),clct_top/$(notdir $(file))=$(file)) \
-	$(foreach level,clct_slice clct_top,$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C, \
-	    $(level)/signoff_$(corner).spef=$(BUILD)/signoff/$(level)/parasitics/$(corner).spef)) \
+	$(foreach file,$(filter-out %.spef,$(SLICE_VIEW_FILES)),clct_slice/$(notdir $(file))=$(file)) \
+	$(foreach file,$(filter-out %.spef,$(TOP_VIEW_FILES)),clct_top/$(notdir $(file))=$(file)) \
+	$(foreach level,clct_slice clct_top,$(foreach corner,slow typ fast, \
+	    $(level)/$(level)_$(corner).spef=$(BUILD)/signoff/$(level)/parasitics/$(FLAT_CORNER_$(corner)).spef)) \
 	$(foreach level,clct_slice clct_top,$(level)/signoff_report.json=$(BUILD)/signoff/$(level)/report.json) \
 	$(foreach file,summary.txt clock_arrival.txt port_groups.txt \
 	    $(foreach mode,func mbist shift,$(foreach corner,slow fast,$(mode)_$(corner).rpt)), \

@@ -29,18 +29,18 @@ check-macro-slack: $(BANK_LIBS)
 # Flat timing
 # ============================================================================
 
-# Both routed levels linked, each with its own SPEF, in every mode at slow and
-# fast, one corner a session. An empty FLAT_SLICE_DB times one level alone,
-# and FLAT_TOP_NETLIST replaces the netlist written from FLAT_TOP_DB. A % in
-# a SPEF path stands for the corner, so that each corner can read its own
-# extraction. The defaults are the whole sign-off runs' own extraction, at
-# each corner's capacitance, so flat timing follows each level's sign-off.
+# Both routed levels linked from their hand-off netlists, each with its own
+# SPEF, in every mode at slow and fast, one corner a session. An empty
+# FLAT_SLICE_NETLIST times one level alone. A % in a SPEF path stands for the
+# corner, so that each corner can read its own extraction. The defaults are
+# the whole sign-off runs' own extraction, at each corner's capacitance, so
+# flat timing follows each level's sign-off and reads the parasitics that
+# are handed off.
 FLAT_DESIGN            ?= clct_top
 FLAT_SDC               ?= constraints/clct_top/clct_top.sdc
-FLAT_TOP_DB            ?= $(TOP_RESULTS)/6_final.odb
+FLAT_TOP_NETLIST       ?= $(TOP_VIEWS)/clct_top.v
 FLAT_TOP_SPEF          ?= $(BUILD)/signoff/clct_top/parasitics/%.spef
-FLAT_TOP_NETLIST       ?=
-FLAT_SLICE_DB          ?= $(SLICE_ECO)/6_final.odb
+FLAT_SLICE_NETLIST     ?= $(SLICE_VIEWS)/clct_slice.v
 FLAT_SLICE_SPEF        ?= $(BUILD)/signoff/clct_slice/parasitics/%.spef
 FLAT_INSTANCES         ?= u_slice0 u_slice1 u_slice2 u_slice3
 FLAT_DRY_RUN           ?= 0
@@ -48,23 +48,14 @@ FLAT_DIR               ?= $(TIMING_BUILD)/flat
 FLAT_MODES             := func mbist shift
 FLAT_CORNERS           := slow fast
 FLAT_CORNER_slow       := slow_1p08V_125C
+FLAT_CORNER_typ        := typ_1p20V_25C
 FLAT_CORNER_fast       := fast_1p32V_m40C
 
 # Every loaded driver must be annotated, as at sign-off. Drivers without a net
 # (the clock trees' dummy loads) are not counted.
 FLAT_UNANNOTATED_LIMIT ?= 0
 
-FLAT_NETLISTS = $(if $(FLAT_SLICE_DB),$(FLAT_DIR)/slice.v) $(or $(FLAT_TOP_NETLIST),$(FLAT_DIR)/top.v)
-
-$(FLAT_DIR)/top.v: FORCE
-	mkdir -p $(@D)
-	NETLIST_DB=$(FLAT_TOP_DB) NETLIST_OUT=$@ $(TIMING_OPENROAD) scripts/flat_netlist.tcl > $@.log 2>&1 || \
-	    { tail -n 3 $@.log; exit 1; }
-
-$(FLAT_DIR)/slice.v: FORCE
-	mkdir -p $(@D)
-	NETLIST_DB=$(FLAT_SLICE_DB) NETLIST_OUT=$@ $(TIMING_OPENROAD) scripts/flat_netlist.tcl > $@.log 2>&1 || \
-	    { tail -n 3 $@.log; exit 1; }
+FLAT_NETLISTS = $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST)
 
 flat-timing: $(BANK_LIBS) $(FLAT_NETLISTS)
 	mkdir -p $(FLAT_DIR)

@@ -21,11 +21,7 @@ if {[info exists ::env(VIEW_SDC_OUT)]} {
     exit
 }
 
-# Netlists, one with supply pins for LVS
-if {[info exists ::env(VIEW_VERILOG)]} {
-    write_verilog $::env(VIEW_VERILOG)
-    exit
-}
+# Netlist with supply pins for LVS
 if {[info exists ::env(VIEW_VERILOG_SUPPLIES)]} {
     write_verilog -include_pwr_gnd $::env(VIEW_VERILOG_SUPPLIES)
     exit
