@@ -121,25 +121,30 @@ the Liberty view is written, gives the clock port the slew that the top's
 trunk cell (``sg13g2_buf_16``) drives into it, and takes the mean clock
 arrival at the slice's registers. The clock script sizes the delay line from
 the slow and fast figures, and ``flow/clct_top/clock_arrival.tcl`` then holds
-each slice clock pin to within 0.125 ns of that lead at both corners. The
-table below gives the figures in ``func`` mode.
+each slice clock pin to within 0.125 ns of that lead at both corners.
 
-=======  ============================  =====================  ======================  ============
-Corner   Slice insertion, views (ns)   Slice clock pins (ns)  Top registers' mean     Lead (ns)
-                                                              (ns)
-=======  ============================  =====================  ======================  ============
-slow     1.582                         see runs/              see runs/               see runs/
-fast     see runs/                     see runs/              see runs/               see runs/
-=======  ============================  =====================  ======================  ============
+The table below gives the figures of run top_run2 in ``func`` mode, on
+sign-off's extraction of the routed top (``make check-top-clock``). The
+lead is the top registers' mean arrival after each slice clock pin.
 
-The insertion of 1.582 ns at the slow corner is measured on the views of the
-slice of run trial5 without the port driving cell. The earlier figure of
-2.048 ns, with which the top of run top_run1 was laid out, included the
-driving cell that the slice SDC puts on the clock port. It put the slice
-registers about 0.4 to 0.5 ns ahead of the top's in the flat run, where the
-mean clock arrival of the whole design came to 2.597 ns at the slow corner
-against 2.998 ns for the top's own registers. This is the cause of the flat
-hold misses in section Known limits.
+======  ===========  ===============  ===============  ==============  ================
+Corner  Insertion    Slice clock      Top registers'   Lead (ns)       Lead less
+        (ns)         pins (ns)        mean (ns)                        insertion (ns)
+======  ===========  ===============  ===============  ==============  ================
+slow    1.647        1.079 to 1.098   2.663            1.565 to 1.584  -0.083 to -0.064
+typ     1.078        not measured     not measured     not measured    not measured
+fast    0.768        0.511 to 0.525   1.171            0.646 to 0.661  -0.123 to -0.108
+======  ===========  ===============  ===============  ==============  ================
+
+One delay line cannot match both corners, because the top's path from the
+slice pins to its registers shrinks more from slow to fast than the slice's
+tree does. The line is sized on placement estimates at the clock tree stage,
+and routing moved the lead by about -0.1 ns at both corners. In the flat run
+the top's registers arrive 0.06 to 0.08 ns before the slices' at slow and
+0.11 to 0.13 ns before them at fast (``runs/top_run2.rst``). An earlier
+insertion figure of 2.048 ns carried the slice SDC's driving cell on the
+clock port, which the top's trunk does not have, and put the slice
+registers 0.36 to 0.39 ns ahead of the top's at slow.
 
 ``pclk`` has its own tree, which serves the APB slave alone.
 
@@ -217,71 +222,110 @@ Slice ports
 
 Every slice port is registered on both sides of the boundary. The slice
 constraints give the outside, which is the top's register and the route across
-the band, 35% of the period each way, and the slice keeps 65% for its port
-buffer and register. At 8.3166 ns the outside is 2.911 ns and the inside 5.156
-ns after the setup uncertainty of 0.25 ns. In shift, at 20 ns, the outside is
-7.0 ns. The table below lists the port groups, with the worst figures of the
-flat run split where each path enters the receiving level, as ``make
-flat-timing`` writes them to ``port_groups.txt``.
+the band, 35% of the period each way (2.911 ns at 8.3166 ns, 7.0 ns in shift),
+and the slice keeps 65% (5.406 ns) for its port buffer and register. The table
+below sets these budgets against the worst path through each port group in
+the flat run of top_run2 with the slice of trial5 (``make flat-timing``,
+``port_groups.txt``). Each path is split where it enters the receiving level,
+with the wire across the boundary counted to the sending side, and the times
+count from the mean register clock arrival of the whole design. The receiving
+side includes the setup time and the setup uncertainty. ``test_mode`` and
+``scan_en`` are held by case analysis in every mode and have no timed path.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 8 14 14 21 21
+   :widths: 18 6 12 12 12 12 12 12
 
    * - Port group
      - Dir
-     - Outside, max (ns)
-     - Outside, min (ns)
-     - Flat run, top side (ns)
-     - Flat run, slice side (ns)
+     - Top-side budget (ns)
+     - Top side, flat (ns)
+     - Slice-side budget (ns)
+     - Slice side, flat (ns)
+     - Setup slack, slow (ns)
+     - Hold slack, worst corner (ns)
    * - ``win_*``
      - in
      - 2.911
-     - 0
-     - pending flat run
-     - pending flat run
+     - 1.190
+     - 5.406
+     - 2.674
+     - +4.453
+     - +0.166
    * - ``cfg_*``
      - in
      - 2.911
-     - 0
-     - pending flat run
-     - pending flat run
+     - 2.398
+     - 5.406
+     - 1.914
+     - +4.005
+     - +0.297
    * - ``bist_*`` commands
      - in
      - 2.911
-     - 0
-     - pending flat run
-     - pending flat run
+     - 2.391
+     - 5.406
+     - 1.781
+     - +4.145
+     - +0.300
    * - ``rst_n``
      - in
      - 2.911
-     - 0
-     - pending flat run
-     - pending flat run
-   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - 1.349
+     - 5.406
+     - 1.416
+     - +5.552
+     - +0.543
+   * - ``scan_in``
      - in
-     - 2.911 (7.0 in shift)
-     - 0
-     - pending flat run
-     - pending flat run
-   * - ``cand_*``, ``stat_*``
+     - 2.911
+     - 3.978
+     - 5.406
+     - 2.110
+     - +2.228
+     - +0.266
+   * - ``cand_*``
      - out
      - 2.911
-     - 0
-     - pending flat run
-     - pending flat run
+     - 2.275
+     - 5.406
+     - 1.544
+     - +4.498
+     - +0.334
+   * - ``stat_*``
+     - out
+     - 2.911
+     - 1.622
+     - 5.406
+     - 2.055
+     - +4.639
+     - +0.381
    * - ``bist_fail``
      - out
      - 2.911
-     - 0
-     - pending flat run
-     - pending flat run
+     - 5.175
+     - 5.406
+     - 1.620
+     - +1.522
+     - +0.679
    * - ``scan_out``
      - out
-     - 2.911 (7.0 in shift)
-     - 0
-     - pending flat run
-     - pending flat run
+     - 2.911
+     - 4.428
+     - 5.406
+     - 1.917
+     - +1.972
+     - +0.441
+
+The figures are from ``func`` mode. Three groups take more than their top-side
+budget, and each path still meets timing because the slice side uses less
+than its share. ``bist_fail`` passes through the top's combining logic ahead
+of its register (5.175 ns). ``scan_in`` and ``scan_out`` of chains 0 to 15
+reach the slices from the block's own scan pins, whose port delay is 30% of
+the period before the route across the band (3.978 and 4.428 ns, and in
+shift 7.483 and 7.933 ns against 7.0 ns). The slice's own sign-off would not
+see a slice change that used the rest of its share on these groups, so the
+flat run is the check for them.
 
 The slice's own sign-off holds it to these budgets. Hold across the boundary
 is judged only in the flat run.
@@ -583,7 +627,8 @@ top's and ``make views`` both, and each file is also a make target of its own.
        cell and without derates or uncertainty.
    * - Netlist for timing
      - ``LEVEL.v``
-     - Verilog gate-level netlist with the scan chains, without supply pins.
+     - Verilog gate-level netlist with the scan chains and the antenna
+       diodes, without supply pins, fill or tap cells.
    * - Netlist for LVS
      - ``LEVEL_supplies.v``
      - The same netlist with the supply pins of every cell.
@@ -598,7 +643,9 @@ top's and ``make views`` both, and each file is also a make target of its own.
        ``constraints/LEVEL/LEVEL.sdc``.
 
 ``make handoff`` copies both levels' views and the results listed below into
-``build/handoff`` (scripts/handoff.py). Its ``MANIFEST`` names the run (``make
+``build/handoff`` (scripts/handoff.py). In place of the flow's SPEF views it
+carries sign-off's own extraction of each corner, which the sign-off runs and
+flat timing read. Its ``MANIFEST`` names the run (``make
 handoff RUN=NAME``) and the commit, and gives for each file its SHA-256
 checksum, the time it was made and the file it was copied from. A missing file
 stops the hand-off.
@@ -612,8 +659,8 @@ stops the hand-off.
      - Files in ``build/handoff``
    * - Sign-off extraction
      - ``make signoff``
-     - ``LEVEL/signoff_CORNER.spef`` at each of the three corners, the
-       parasitics that the sign-off run and flat timing read
+     - ``LEVEL/LEVEL_slow.spef``, ``LEVEL_typ.spef`` and ``LEVEL_fast.spef``,
+       the parasitics that the sign-off run and flat timing read
    * - Sign-off reports
      - ``make signoff``
      - ``LEVEL/signoff_report.json``
@@ -654,20 +701,21 @@ the chip. The table below lists what in the project reads each slice view.
      - the top flow from the clock tree on, and the top's sign-off timing,
        electrical and clock checks, which time each slice by its view alone
    * - Netlist for timing
-     - the top flow's slice insertion step, ``make scan-shift-top`` and
-       ``make bist-netlist``
+     - the top flow's slice insertion step, flat timing, ``make
+       scan-shift-top`` and ``make bist-netlist``
    * - SPEF, each corner
      - the slice's own Liberty view of that corner, and the top flow's slice
        insertion step
    * - Netlist for LVS, SDC of each mode
      - no check
 
-Flat timing reads no hand-off view. It writes each level's netlist from its
-routed database, keeping the antenna diodes that the flow's netlist leaves
-out, and reads each level's sign-off extraction of the corner
-(``build/signoff/LEVEL/parasitics/``). No check of the project reads the
-top's views. The top's sign-off run reads its routed database and GDS, and
-the top's scan and BIST simulations read the flow's own netlist of the top.
+Flat timing links the hand-off netlists of both levels and reads each
+level's sign-off extraction of the corner (``build/signoff/LEVEL/parasitics/``),
+which ``make handoff`` delivers as the SPEF of each level. Of the top's views,
+flat timing reads the netlist for timing. The top's sign-off run reads its
+routed database and GDS, and the top's scan and BIST simulations read the
+flow's own netlist of the top. No check reads the top's LEF, Liberty, netlist
+for LVS or mode SDCs, nor the slice's netlist for LVS or mode SDCs.
 
 Known limits
 ============
