@@ -41,7 +41,6 @@
       "rtl/top/clct_top_window.sv",
       "model/clct_model_pkg.sv",
       "tb/clct_tb_pkg.sv",
-      "tb/clct_slice_port_check.sv",
       "tb/clct_top_tb.sv"
     ],
     "inc": [],

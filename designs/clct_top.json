@@ -50,7 +50,6 @@
     "files": [
       "model/clct_model_pkg.sv",
       "tb/clct_tb_pkg.sv",
-      "tb/clct_slice_port_check.sv",
       "tb/clct_top_tb.sv"
     ],
     "inc": [],

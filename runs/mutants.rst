@@ -234,135 +234,11 @@ Interface Specification (section Slice ports) holds ``cand_second`` from one
 top's candidate register takes ``cand_*`` in every cycle, but only the value of
 the ``cand_valid`` cycle reaches ``prim_data``, so no top port changes. The
 slice level is tested through the top's bench, which may not watch ports inside
-the design. The slice port assertions of the next section now catch it.
-
-Slice port assertions
-=====================
-
-The top's bench binds the assertion module ``clct_slice_port_check`` to every
-instance of ``clct_slice``, so ``u_slice0`` to ``u_slice3`` are each checked at
-their own ports in every run. The module reads the slice's ports alone. From
-their sampled values it follows the slots, the fill counts of both delayed
-classes and which rows of the ring were cancelled or written with inverted
-parity. Each assertion cites its section of the Interface Specification in
-the source. The rules are listed below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Assertion
-     - Rule
-   * - ``outputs_low_in_reset``, ``window_reset_values``
-     - outputs low and window ports at the staging registers' reset values
-       while ``rst_n`` is low
-   * - ``window_phase_sequence``, ``window_cancel_phase``,
-       ``window_off_chamber``
-     - phases 0, 1 and 2 in turn, ``win_cancel`` only at phase 2, and zero
-       half-strips outside the chamber in slices 0 and 3
-   * - ``lateness_range``
-     - both lateness ports within 1 to 510
-   * - ``candidate_valid_timing``
-     - ``cand_valid`` in cycle 10 of every slot and in no other cycle
-   * - ``candidates_held``
-     - ``cand_best`` and ``cand_second`` zero after reset and unchanged
-       between ``cand_valid`` pulses
-   * - ``candidate_format``, ``candidate_order``
-     - fields in range, all zero when not found, and the best ranked before
-       the second
-   * - ``candidate_class``
-     - a candidate comes from a class that is valid for its crossing, reaches
-       that class's threshold and reads rows that are not all zero
-   * - ``parity_delayed1``, ``parity_delayed2``, ``parity_quiet``
-     - ``stat_parity`` only in cycles 5 and 6, only for a valid class, and in
-       all four banks for a row written with parity injection
-   * - ``bist_select_idle``, ``bist_access_window``, ``bist_clear_at_entry``,
-       ``bist_check_read``
-     - the entry and exit steps of the BIST controller as they reach the slice
-   * - ``bist_fail_sticky``, ``bist_fail_compare``, ``bist_inject_fails``
-     - fail bits fall only after a clear, rise only after a compared read, and
-       are all set within the 8-cycle tail after a compare with injection
-
-Where the specification allows more than one outcome, every one of them is
-accepted. A ``bist_mode`` cycle in the first cycle of a slot meets the count of
-the previous row, and the order of the two is not stated, so each fill count is
-kept as a lower and an upper bound. A class between the bounds may report
-parity events and candidates or stay silent.
-
-Each assertion was seen to fail once. In a scratch copy of the bench outside
-the repository, one slice port was forced in each of 20 runs of
-``test=workload`` and ``test=mbist``, for one cycle or, for the injection rule,
-for the whole test, and 19 assertions failed on their own forced inputs. The other two, ``outputs_low_in_reset`` and
-``candidate_format``, failed on slice mutants (control draw 96 and all draws 12
-and 16). The hold rule failed on ``cand_second[8]`` of slice 2 inverted for one
-cycle between two pulses, as below.
-
-::
-
-  %Error: clct_slice_port_check.sv:368: Assertion failed in
-  clct_top_tb.dut.u_slice2.u_port_check.candidates_held: cand_best 2c2b or
-  cand_second 2d90 changed without cand_valid
-
-The runs with the assertions were made with ``signoff run
-signoff/clct_slice.toml --only bench,mutants -j 4`` and ``signoff run
-signoff/clct_top.toml --only mutants -j 4`` on the RTL of commit edfd56a. The
-slice's bench took 113 seconds and its mutants 143 seconds, and the top's
-mutants took 260 seconds. The table below compares them with the last runs
-before the assertions, which are the slice's sign-off run trial5 and the top's
-run with the third bench.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Draw
-     - Before
-     - With the assertions
-   * - clct_slice
-     - all
-     - 29 of 30 (96.7%)
-     - 30 of 30 (100%)
-   * - clct_slice
-     - control
-     - 18 of 20 (90%), 1 proved equivalent
-     - 18 of 20 (90%), 1 proved equivalent
-   * - clct_top
-     - all
-     - 29 of 30 (96.7%), 1 set aside
-     - 29 of 30 (96.7%), 1 set aside
-   * - clct_top
-     - control
-     - 18 of 20 (90%), 3 set aside
-     - 18 of 20 (90%), 3 set aside
-
-Draw 8 is now caught in ``test=framing``. Its inverted bit shows in the first
-cycle after the reset release, when ``cand_second`` of slice 0 reads 0100
-without ``cand_valid``. An assertion was the first failure in the runs of 13
-of the slice's 50 mutants, and all of these but draw 8 had been caught by the
-bench before. The slice's survivors are control draws 94 and 102
-(``pin_bist_ren`` stuck at 1 in banks 3 and 0), argued above. The top's run
-builds its mutants into one flattened module, in which no ``clct_slice`` is
-left to bind, so the assertions do not take part there. Its survivors are the
-same as before, all 12 (``win_phase`` reset of slice 3), control 100
-(``test_mode`` at slice 1's reset) and control 110 (``state == IDLE`` in
-``start``), argued above. The top's bench passes all eight runs with the
-assertions (``--only bench``), and coverage stays at 100% of lines and
-branches at both levels (``--only coverage -j 4``).
+the design. This survivor stays open until the slice has a bench of its own
+ports.
 
 Unchecked
 =========
 
 The gate-level runs were not repeated with this bench, and the top has no
 netlist yet.
-
-The slice port assertions leave out the rules below.
-
-* ``scan_out`` is tied low in the RTL only, and the flow stitches the chains
-  in the netlists that the same bench runs on.
-* The contents of ``win_data`` (layers by phase, masks and the overlap of
-  neighbouring windows) and the candidates' keys and counts need the reference
-  model or two slices at once. The bench compares them through the primitives.
-* The cycle in which ``bist_clear`` acts on the fail bits is not stated, so a
-  clear allows one fall of each fail bit until that bit rises again, whenever
-  that fall comes.
-* A compare without injection is not checked for a pass, since a good memory
-  is not a port rule of the slice.

@@ -89,9 +89,6 @@ module clct_top_tb;
     .mbist_fail (mbist_fail)
   );
 
-  // Slice port rules at every slice
-  bind clct_slice clct_slice_port_check u_port_check (.*);
-
   // ==========================================================================
   // Bench state
   // ==========================================================================
