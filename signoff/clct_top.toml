@@ -1,8 +1,12 @@
 # ----------------------------------------------------------------------------
 # clct_top.toml  Sign-off configuration of the top level
 # ----------------------------------------------------------------------------
-include = "signoff/clct_top.limits.toml"
-design  = "designs/clct_top.json"
+include  = "signoff/clct_top.limits.toml"
+design   = "designs/clct_top.json"
+
+# The kit's latch-up rules (LU.c) run flat on one thread over the whole die,
+# over an hour here, so every tool's time-out is lengthened.
+patience = 4
 
 # The slice's hand-off views; CI's early run names the placed slice's views instead
 [vars]
