@@ -544,7 +544,7 @@ SIGNOFF_CI := signoff run -j $(NUM_CORES)
 
 ci: ci-function ci-place ci-early
 
-ci-function:
+ci-function: check-harness
 	$(SIGNOFF_CI) signoff/clct_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/clct_top
 	$(SIGNOFF_CI) signoff/clct_slice.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/clct_slice
 
@@ -552,6 +552,11 @@ ci-early: ci-place top-synth
 	$(SIGNOFF_CI) signoff/clct_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out $(CI_OUT)/clct_slice.early
 	$(SIGNOFF_CI) signoff/clct_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D slice_views=$(SLICE_PLACED_VIEWS) \
 	    --out $(CI_OUT)/clct_top.early
+
+# The slice's bench harness against the top's RTL that it mirrors
+.PHONY: check-harness
+check-harness:
+	python3 scripts/check_harness.py rtl/top/clct_top.sv tb/clct_slice_harness.sv
 
 FORCE:
 

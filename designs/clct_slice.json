@@ -31,7 +31,6 @@
       "rtl/common/clct_clock_gate.sv",
       "rtl/common/clct_reset_sync.sv",
       "rtl/common/clct_sync.sv",
-      "rtl/top/clct_top.sv",
       "rtl/top/clct_top_apb.sv",
       "rtl/top/clct_top_bist.sv",
       "rtl/top/clct_top_counter.sv",
@@ -41,6 +40,8 @@
       "rtl/top/clct_top_window.sv",
       "model/clct_model_pkg.sv",
       "tb/clct_tb_pkg.sv",
+      "tb/clct_slice_port_check.sv",
+      "tb/clct_slice_harness.sv",
       "tb/clct_top_tb.sv"
     ],
     "inc": [],
@@ -57,6 +58,9 @@
       "+test=apb"
     ],
     "timescale": "1ns/1ps",
+    "defines": [
+      "CLCT_BENCH_DUT=clct_slice_harness"
+    ],
     "instance": "dut.u_slice0"
   },
   "spec": "doc/specification.rst",

@@ -234,11 +234,168 @@ Interface Specification (section Slice ports) holds ``cand_second`` from one
 top's candidate register takes ``cand_*`` in every cycle, but only the value of
 the ``cand_valid`` cycle reaches ``prim_data``, so no top port changes. The
 slice level is tested through the top's bench, which may not watch ports inside
-the design. This survivor stays open until the slice has a bench of its own
-ports.
+the design. The slice's bench of its own ports in the next section now catches
+it.
+
+Slice port bench
+================
+
+The slice now has a bench of its own ports. It is the top's bench driving the
+harness ``clct_slice_harness`` in place of ``clct_top``. The harness has the ports of
+``clct_top`` and repeats its instances and wiring line for line, with
+``u_slice0`` to ``u_slice3`` as in the RTL. It adds one assertion module
+``clct_slice_port_check`` for each slice, connected to the harness nets at
+that slice's ports. Nothing in the bench reaches inside a slice. The bench
+selects the harness with the define ``CLCT_BENCH_DUT``, which only the slice's
+design file sets, so the top's own runs still drive ``clct_top``. The harness
+was compared with ``rtl/top/clct_top.sv`` by ``diff``, which shows only the
+banner, the module name, a note that the two must be kept equal, and the added
+assertion modules.
+
+The assertion module reads the slice's ports alone. From their sampled values
+it follows the slots, the fill counts of both delayed classes and which rows of
+the ring were cancelled or written with inverted parity. Each assertion cites
+its section of the Interface Specification in the source. The rules are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Rule
+   * - ``outputs_low_in_reset``, ``window_reset_values``
+     - outputs low and window ports at the staging registers' reset values
+       while ``rst_n`` is low
+   * - ``window_phase_sequence``, ``window_cancel_phase``,
+       ``window_off_chamber``
+     - phases 0, 1 and 2 in turn, ``win_cancel`` only at phase 2, and zero
+       half-strips outside the chamber in slices 0 and 3
+   * - ``lateness_range``
+     - both lateness ports within 1 to 510
+   * - ``candidate_valid_timing``
+     - ``cand_valid`` in cycle 10 of every slot and in no other cycle
+   * - ``candidates_held``
+     - ``cand_best`` and ``cand_second`` zero after reset and unchanged
+       between ``cand_valid`` pulses
+   * - ``candidate_format``, ``candidate_order``
+     - fields in range, all zero when not found, and the best ranked before
+       the second
+   * - ``candidate_class``
+     - a candidate comes from a class that is valid for its crossing, reaches
+       that class's threshold and reads rows that are not all zero
+   * - ``parity_delayed1``, ``parity_delayed2``, ``parity_quiet``
+     - ``stat_parity`` only in cycles 5 and 6, only for a valid class, and in
+       all four banks for a row written with parity injection
+   * - ``bist_select_idle``, ``bist_access_window``, ``bist_clear_at_entry``,
+       ``bist_check_read``
+     - the entry and exit steps of the BIST controller as they reach the slice
+   * - ``bist_fail_sticky``, ``bist_fail_compare``, ``bist_inject_fails``
+     - fail bits fall only after a clear, rise only after a compared read, and
+       are all set within the 8-cycle tail after a compare with injection
+
+Where the specification allows more than one outcome, every one of them is
+accepted. A ``bist_mode`` cycle in the first cycle of a slot meets the count of
+the previous row, and the order of the two is not stated, so each fill count is
+kept as a lower and an upper bound. A class between the bounds may report
+parity events and candidates or stay silent.
+
+The assertions are those of commit 4fe9760, where each was seen to fail once
+while bound into the slices. The slice index is now a parameter of the module
+instead of being read from the instance name. In the harness the hold rule was
+seen to fail again. A scratch copy of the harness outside the repository
+inverted bit 8 of slice 2's ``cand_second`` at its assertion module for one
+cycle between two ``cand_valid`` pulses, and ``test=workload`` stopped with
+the line below.
+
+::
+
+  [3356000] %Error: clct_slice_port_check.sv:361: Assertion failed in
+  clct_top_tb.dut.g_port_check[2].u_port_check.candidates_held: cand_best 0000
+  or cand_second 0100 changed without cand_valid
+
+The runs were made on the RTL of commit 6d17cf3 with the commands below.
+
+::
+
+  signoff run signoff/clct_slice.toml --only design,bench -j 4
+  signoff run signoff/clct_top.toml --only design,bench -j 4
+  signoff run signoff/clct_slice.toml --only mutants,coverage -j 4
+  signoff run signoff/clct_slice.toml --only gatesim -j 4
+  signoff run signoff/clct_top.toml --only mutants -j 4
+
+Both design checks passed with 14 of 14 items, so no part of either bench
+reaches inside the design. The slice's bench passed 11 of 11 items in
+55 seconds and the top's 12 of 12 in 55 seconds, with the same figures
+(``bench_prompt_latency_cycles`` 15, ``bench_mbist_cycles`` 5,134). The
+slice's coverage stays at 100% of lines (296 of 296) and branches (128 of
+128). The slice's mutants took 128 seconds and the top's 237 seconds. The
+table below compares them with the runs of the third bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Third bench
+     - Slice port bench
+   * - clct_slice
+     - all
+     - 29 of 30 (96.7%)
+     - 30 of 30 (100%)
+   * - clct_slice
+     - control
+     - 18 of 20 (90%), 1 proved equivalent
+     - 18 of 20 (90%), 1 proved equivalent
+   * - clct_top
+     - all
+     - 29 of 30 (96.7%), 1 set aside
+     - 29 of 30 (96.7%), 1 set aside
+   * - clct_top
+     - control
+     - 18 of 20 (90%), 3 set aside
+     - 18 of 20 (90%), 3 set aside
+
+Draw 8 is now caught in ``test=framing``. The check prints it as below.
+
+::
+
+  8,all,caught,test=framing,"rtl/slice/clct_slice_sorter.sv:140:
+  u_sorter.cand_second[8] inverted in 'if (sort_second) begin', ..."
+
+Its inverted bit shows 146 ns into the run, when ``cand_second`` of slice 1
+reads 0100 without ``cand_valid`` and ``candidates_held`` fails. An assertion
+was the first failure in the runs of 13 of the slice's 50 mutants, and all of
+these but draw 8 had been caught by the bench before. The slice's survivors
+are control draws 94 and 102 (``pin_bist_ren`` stuck at 1 in banks 3 and 0),
+argued above. The top's survivors are the same as before, all 12
+(``win_phase`` reset of slice 3), control 100 (``test_mode`` at slice 1's
+reset) and control 110 (``state == IDLE`` in ``start``), argued above. The
+top's bench has no assertion module, so they take no part there.
+
+The slice's gate-level check passed 16 of 16 items in 128 seconds. All eight
+runs passed on the synthesized and on the final netlist, each from three random
+starts and from all ones, with the assertion modules at the ports of the four
+netlist slices.
 
 Unchecked
 =========
 
 The gate-level runs were not repeated with this bench, and the top has no
 netlist yet.
+
+The slice port assertions leave out the rules below.
+
+* ``scan_out`` is tied low in the RTL only, and the flow stitches the chains
+  in the netlists that the same bench runs on.
+* The contents of ``win_data`` (layers by phase, masks and the overlap of
+  neighbouring windows) and the candidates' keys and counts need the reference
+  model or two slices at once. The bench compares them through the primitives.
+* The cycle in which ``bist_clear`` acts on the fail bits is not stated, so a
+  clear allows one fall of each fail bit until that bit rises again, whenever
+  that fall comes.
+* A compare without injection is not checked for a pass, since a good memory
+  is not a port rule of the slice.
+
+The harness repeats the wiring of ``clct_top`` and is not checked against it
+by any tool. A later change of ``rtl/top/clct_top.sv`` must be made in the
+harness too.

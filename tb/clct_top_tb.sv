@@ -1,6 +1,12 @@
 // ----------------------------------------------------------------------------
 // clct_top_tb.sv  Self-checking testbench of the trigger core top
 // ----------------------------------------------------------------------------
+
+// The slice's bench names its harness here to watch every slice's ports
+`ifndef CLCT_BENCH_DUT
+`define CLCT_BENCH_DUT clct_top
+`endif
+
 module clct_top_tb;
 
   import clct_model_pkg::*;
@@ -62,7 +68,7 @@ module clct_top_tb;
   logic         mbist_done;
   logic         mbist_fail;
 
-  clct_top dut (
+  `CLCT_BENCH_DUT dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .hit_data   (hit_data),
