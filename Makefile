@@ -270,14 +270,26 @@ TOP_WORK    := $(BUILD)/clct_top
 TOP_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/clct_top/base
 TOP_REPORTS := $(TOP_WORK)/reports/$(PLATFORM)/clct_top/base
 TOP_STAMPS  := $(TOP_WORK)/stamps
+# The top is laid out against the routed slice's views. CI, which places no
+# routed slice, synthesizes it against the placed slice's views instead, and
+# the abstract that the floorplan reads stays in the top's database, so a
+# layout made that way fails sign-off's check of the slice's LEF.
+TOP_SLICE_VIEWS ?= $(SLICE_VIEWS)
+ifeq ($(TOP_SLICE_VIEWS),$(SLICE_PLACED_VIEWS))
+TOP_SLICE_VIEW_FILES := slice-placed-views
+else
+TOP_SLICE_VIEW_FILES := $(addprefix $(TOP_SLICE_VIEWS)/,clct_slice.lef clct_slice_slow.lib clct_slice_fast.lib \
+                            clct_slice_typ.lib)
+endif
+
 TOP_ORFS     = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/clct_top/config.mk WORK_HOME=$(TOP_WORK) \
-               KIT_VIEWS=$(KIT_VIEWS) SLICE_VIEWS=$(SLICE_PLACED_VIEWS)
+               KIT_VIEWS=$(KIT_VIEWS) SLICE_VIEWS=$(TOP_SLICE_VIEWS)
 TOP_STAGES  := $(addprefix $(TOP_STAMPS)/,synth sdc floorplan place)
-TOP_LIBS_slow := $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SLICE_PLACED_VIEWS)/clct_slice_slow.lib
+TOP_LIBS_slow := $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_SLICE_VIEWS)/clct_slice_slow.lib
 
 .PHONY: top-cts top-grt top-route top-final top-image top-views check-tm2-spacing check-ir-split
 
-$(TOP_STAMPS)/synth: flow/clct_top/config.mk flow/clct_top/synthesis.tcl $(SLICE_PLACED_VIEWS)/clct_slice_slow.lib
+$(TOP_STAMPS)/synth: flow/clct_top/config.mk flow/clct_top/synthesis.tcl $(TOP_SLICE_VIEWS)/clct_slice_slow.lib
 	mkdir -p $(@D)
 	rm -f $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil
 	touch $@
@@ -289,7 +301,7 @@ $(TOP_STAMPS)/sdc: constraints/clct_top/clct_top.sdc
 
 $(TOP_STAMPS)/floorplan: flow/clct_top/setup.tcl flow/clct_top/floorplan.tcl flow/clct_top/pdn.tcl \
                          flow/common/scan_swap.tcl flow/common/tracks.tcl flow/common/routing.tcl \
-                         $(SLICE_PLACED_VIEWS)/clct_slice.lef
+                         $(TOP_SLICE_VIEWS)/clct_slice.lef
 	mkdir -p $(@D)
 	rm -f $(TOP_RESULTS)/2_1_floorplan.odb
 	touch $@
@@ -299,7 +311,7 @@ $(TOP_STAMPS)/place: flow/clct_top/placement.tcl flow/common/scan_stitch.tcl flo
 	rm -f $(TOP_RESULTS)/3_3_place_gp.odb
 	touch $@
 
-top-synth: slice-placed-views $(TOP_STAGES)
+top-synth: $(TOP_SLICE_VIEW_FILES) $(TOP_STAGES)
 	$(TOP_ORFS) synth
 	python3 scripts/count_cells.py $(TOP_REPORTS)/synth_stat.txt clct_top | tee $(TOP_WORK)/cells.txt
 
@@ -548,7 +560,8 @@ ci-function: check-harness
 	$(SIGNOFF_CI) signoff/clct_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/clct_top
 	$(SIGNOFF_CI) signoff/clct_slice.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/clct_slice
 
-ci-early: ci-place top-synth
+ci-early: ci-place
+	$(MAKE) --no-print-directory top-synth TOP_SLICE_VIEWS=$(SLICE_PLACED_VIEWS)
 	$(SIGNOFF_CI) signoff/clct_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out $(CI_OUT)/clct_slice.early
 	$(SIGNOFF_CI) signoff/clct_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D slice_views=$(SLICE_PLACED_VIEWS) \
 	    --out $(CI_OUT)/clct_top.early
