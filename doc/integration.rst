@@ -13,7 +13,7 @@ Block in the chip
 =================
 
 TROUTDALE-CLCT is a hard block of 4,026.24 x 2,029.86 um in IHP SG13G2 (run
-top_run1). It sits on a muon endcap chamber board beside the link
+signoff_run1). It sits on a muon endcap chamber board beside the link
 deserializer, which abuts its south edge, delivers the comparator hits of one
 chamber and takes back two trigger primitives per crossing. APB, scan and test
 pins are on the west edge. The north and east edges carry no signal pins. The
@@ -123,28 +123,30 @@ arrival at the slice's registers. The clock script sizes the delay line from
 the slow and fast figures, and ``flow/clct_top/clock_arrival.tcl`` then holds
 each slice clock pin to within 0.125 ns of that lead at both corners.
 
-The table below gives the figures of run top_run2 in ``func`` mode, on
-sign-off's extraction of the routed top (``make check-top-clock``). The
-lead is the top registers' mean arrival after each slice clock pin.
+The table below gives the figures of the signing run signoff_run1 in
+``func`` mode, on sign-off's extraction of the routed top (``make
+check-top-clock``). The lead is the top registers' mean arrival after each
+slice clock pin.
 
 ======  ===========  ===============  ===============  ==============  ================
 Corner  Insertion    Slice clock      Top registers'   Lead (ns)       Lead less
         (ns)         pins (ns)        mean (ns)                        insertion (ns)
 ======  ===========  ===============  ===============  ==============  ================
-slow    1.647        1.079 to 1.098   2.663            1.565 to 1.584  -0.083 to -0.064
-typ     1.078        not measured     not measured     not measured    not measured
-fast    0.768        0.511 to 0.525   1.171            0.646 to 0.661  -0.123 to -0.108
+slow    1.647        0.958 to 1.043   2.682            1.639 to 1.724  -0.008 to +0.077
+typ     1.077        not measured     not measured     not measured    not measured
+fast    0.768        0.451 to 0.505   1.177            0.673 to 0.726  -0.096 to -0.042
 ======  ===========  ===============  ===============  ==============  ================
 
 One delay line cannot match both corners, because the top's path from the
 slice pins to its registers shrinks more from slow to fast than the slice's
-tree does. The line is sized on placement estimates at the clock tree stage,
-and routing moved the lead by about -0.1 ns at both corners. In the flat run
-the top's registers arrive 0.06 to 0.08 ns before the slices' at slow and
-0.11 to 0.13 ns before them at fast (``runs/top_run2.rst``). An earlier
-insertion figure of 2.048 ns carried the slice SDC's driving cell on the
-clock port, which the top's trunk does not have, and put the slice
-registers 0.36 to 0.39 ns ahead of the top's at slow.
+tree does. The line is sized on placement estimates at the clock tree stage.
+In the flat run of signoff_run1 the top's registers arrive at 2.682 ns mean
+against 2.603 to 2.688 ns for the four slices at slow, and at 1.177 ns
+against 1.226 to 1.279 ns at fast, so 0.05 to 0.10 ns before the slices
+there. An earlier insertion figure of 2.048 ns carried the slice SDC's
+driving cell on the clock port, which the top's trunk does not have, and put
+the slice registers 0.36 to 0.39 ns ahead of the top's at slow
+(``runs/top_run2.rst``).
 
 ``pclk`` has its own tree, which serves the APB slave alone.
 
@@ -225,7 +227,7 @@ constraints give the outside, which is the top's register and the route across
 the band, 35% of the period each way (2.911 ns at 8.3166 ns, 7.0 ns in shift),
 and the slice keeps 65% (5.406 ns) for its port buffer and register. The table
 below sets these budgets against the worst path through each port group in
-the flat run of top_run2 with the slice of trial5 (``make flat-timing``,
+the flat run of signoff_run1 (``make flat-timing``,
 ``port_groups.txt``). Each path is split where it enters the receiving level,
 with the wire across the boundary counted to the sending side, and the times
 count from the mean register clock arrival of the whole design. The receiving
@@ -247,85 +249,87 @@ side includes the setup time and the setup uncertainty. ``test_mode`` and
    * - ``win_*``
      - in
      - 2.911
-     - 1.190
+     - 1.563
      - 5.406
-     - 2.674
-     - +4.453
-     - +0.166
+     - 2.476
+     - +4.278
+     - +0.223
    * - ``cfg_*``
      - in
      - 2.911
-     - 2.398
+     - 2.199
      - 5.406
-     - 1.914
-     - +4.005
-     - +0.297
+     - 2.170
+     - +3.948
+     - +0.275
    * - ``bist_*`` commands
      - in
      - 2.911
-     - 2.391
+     - 2.593
      - 5.406
-     - 1.781
-     - +4.145
-     - +0.300
+     - 1.518
+     - +4.206
+     - +0.344
    * - ``rst_n``
      - in
      - 2.911
-     - 1.349
+     - 1.517
      - 5.406
-     - 1.416
-     - +5.552
-     - +0.543
+     - 1.420
+     - +5.380
+     - +0.528
    * - ``scan_in``
      - in
      - 2.911
-     - 3.978
+     - 4.168
      - 5.406
-     - 2.110
-     - +2.228
-     - +0.266
+     - 1.936
+     - +2.213
+     - +0.224
    * - ``cand_*``
      - out
      - 2.911
-     - 2.275
+     - 2.033
      - 5.406
-     - 1.544
-     - +4.498
-     - +0.334
+     - 2.268
+     - +4.015
+     - +0.209
    * - ``stat_*``
      - out
      - 2.911
-     - 1.622
+     - 1.698
      - 5.406
-     - 2.055
-     - +4.639
-     - +0.381
+     - 1.759
+     - +4.860
+     - +0.335
    * - ``bist_fail``
      - out
      - 2.911
-     - 5.175
+     - 5.413
      - 5.406
-     - 1.620
-     - +1.522
-     - +0.679
+     - 1.494
+     - +1.409
+     - +0.625
    * - ``scan_out``
      - out
      - 2.911
-     - 4.428
+     - 4.800
      - 5.406
-     - 1.917
-     - +1.972
-     - +0.441
+     - 2.175
+     - +1.342
+     - +0.546
 
 The figures are from ``func`` mode. Three groups take more than their top-side
 budget, and each path still meets timing because the slice side uses less
 than its share. ``bist_fail`` passes through the top's combining logic ahead
-of its register (5.175 ns). ``scan_in`` and ``scan_out`` of chains 0 to 15
+of its register (5.413 ns). ``scan_in`` and ``scan_out`` of chains 0 to 15
 reach the slices from the block's own scan pins, whose port delay is 30% of
-the period before the route across the band (3.978 and 4.428 ns, and in
-shift 7.483 and 7.933 ns against 7.0 ns). The slice's own sign-off would not
-see a slice change that used the rest of its share on these groups, so the
-flat run is the check for them.
+the period before the route across the band (4.168 and 4.800 ns, and in
+shift 7.673 and 8.305 ns against 7.0 ns). In shift ``rst_n`` also reaches the
+slices from the block's pin, through the reset bypass, with 7.352 ns on the
+top side. The slice's own sign-off would not see a slice change that used
+the rest of its share on these groups, so the flat run is the check for
+them.
 
 The slice's own sign-off holds it to these budgets. Hold across the boundary
 is judged only in the flat run.
@@ -412,15 +416,15 @@ The static IR-drop limit of 3% a rail is shared between the levels, since the
 top's drop to a slice's straps and the slice's own drop add. Each level gets
 1.5%, which is the limit of its own sign-off run, and ``make check-ir-split``
 (scripts/ir_split.py) adds the two sign-off figures of each rail and holds
-them to both limits. The figures below are those of run top_run1, with the
-slice of run trial5, each slice drawing its own sign-off power of 62.1 mW in
-the top's run.
+them to both limits. The figures below are those of the signing run
+signoff_run1, each slice drawing its own sign-off power of 62.5 mW in the
+top's run.
 
 ======  =========  =======  =======  =========
 Rail    Slice (%)  Top (%)  Sum (%)  Limit (%)
 ======  =========  =======  =======  =========
-VDD     0.088      0.149    0.238    3.0
-VSS     0.096      0.140    0.236    3.0
+VDD     0.099      0.125    0.224    3.0
+VSS     0.102      0.141    0.243    3.0
 ======  =========  =======  =======  =========
 
 The top's drop is counted from its TopMetal2 straps. The chip grid's drop to
@@ -437,8 +441,8 @@ than 1,000 flops, and no chain crosses a slice boundary.
 ``flow/common/scan_stitch.tcl`` builds the chains of each level after global
 placement. It takes the flops of each clock domain in rows of 40 um, west to
 east and back, and cuts them into equal chains. The chains are listed below
-with their lengths in the routed databases of runs trial5 (slice) and
-top_run1 (top), which the scan shift simulation measured again.
+with their lengths in the routed databases of the signing run signoff_run1,
+which the scan shift simulation measured again.
 
 .. list-table::
    :header-rows: 1
@@ -503,8 +507,8 @@ The chains are shifted as follows:
 
 ``make scan-shift-top`` and ``make scan-shift-slice`` trace each chain through
 the routed netlist, then shift a marker and a pseudo-random pattern of twice
-its length through every chain. Both pass on the netlists of runs trial5 and
-top_run1.
+its length through every chain. Both pass on the netlists of the signing
+run signoff_run1 (``runs/excerpts/signoff_run1_scan_shift.txt``).
 
 Memory BIST
 -----------
@@ -524,9 +528,9 @@ run as follows:
 #. Lower ``mbist_en``. This clears ``mbist_done`` and ``mbist_fail``.
    ``BIST_FAIL_MAP`` keeps the result until the next entry.
 
-The test takes 5,134 cycles on the routed netlists of runs top_run1 and trial5
-(``make bist-netlist``) and on the RTL (bench test ``mbist`` in the recorded
-sign-off run of top_run1). The test overwrites the history that the delayed
+The test takes 5,134 cycles on the routed netlists of the signing run
+signoff_run1 (``make bist-netlist``) and on the RTL (bench test ``mbist`` in
+its sign-off runs). The test overwrites the history that the delayed
 classes read, and no primitive is sent from the rise of ``mbist_en`` until the
 pipeline has drained after it falls. The delayed classes return once the
 history has filled again, which takes one crossing more than their lateness.
@@ -731,11 +735,11 @@ and what has not been run, each with its reason. The list of open items is
    * - Item
      - Limit
    * - SRAM timing views
-     - Every slack of both levels, the bank clock advance (1.029 ns at slow,
-       0.414 ns at fast), the functional bank path slack (1.754 ns) and the
+     - Every slack of both levels, the bank clock advance (1.050 ns at slow,
+       0.453 ns at fast), the functional bank path slack (1.776 ns) and the
        slice's Liberty views rest on the kit's timing views of
        ``RM_IHPSG13_1P_512x64_c2_bm_bist`` at the slow, typical and fast
-       corners (run trial5).
+       corners (run signoff_run1).
    * - Bank capacitance limit
      - The kit's bank Liberty states the ``max_capacitance`` of ``A_DOUT`` in
        farads (6.4e-14) under a pF unit, which would stop repair at every
@@ -743,28 +747,31 @@ and what has not been run, each with its reason. The list of open items is
        ``build/kit/``, which the Makefile writes with the same limit as
        0.064 pF. Flat timing of the chip with the bank views needs the same
        correction.
-   * - Flat hold
-     - Flat timing across both levels (runs trial5 and top_run1) meets setup
-       in every mode and corner, +0.097 ns at slow in ``func``, but misses
-       hold on the hit input registers ``u_framer.data0``, by 0.038 ns on one
-       endpoint at slow and 0.026 ns on three at fast. The cause is the
-       earlier slice insertion of 2.048 ns (section Clocks). The top's own
-       sign-off run meets hold (+0.036 ns).
    * - Top DRC
-     - The kit's DRC deck has not run to its end on the top's GDS. The whole
-       run of top_run1 was stopped after 41 minutes with the well deck clean.
-       The slice's GDS inside it passes the deck (run trial5).
-   * - Top antenna deck
+     - The kit's DRC deck passes on the top's GDS of run signoff_run1 in the release run, which reads the main rules, and in every deck of the whole run but the latch-up rules (LU.c, LU.c1) of the extra rule set. Those run flat on one thread over the whole die and had not finished after 61 minutes when the work landed (``signoff/pending``).
+   * - Strict antenna deck
      - The kit's antenna deck without its diode exemption (``make
-       check-antenna-strict``) has not been run on the top's GDS.
+       check-antenna-strict``) finds no marker on either GDS of run
+       signoff_run1. On the top of run top_run2 it found one net at a ratio
+       of 201.8, which stands under the 220 that the tool's notes allow for
+       this copy (``runs/top_drc.rst``).
+   * - Clock alignment
+     - One delay line serves both corners, so the top's registers arrive
+       0.05 to 0.10 ns before the slices' at fast (section Clocks).
+   * - Slice bench harness
+     - The slice's bench wires the top's modules around the slices in
+       ``tb/clct_slice_harness.sv``, a copy of ``clct_top.sv`` with the slice
+       port assertions added. CI holds it equal to the RTL
+       (``make check-harness``). The top's own bench and mutants do not use
+       those assertions.
    * - Slice power
      - The slice's Liberty view carries no power. The top's power and IR-drop
-       runs of top_run1 count each slice at 62.1 mW, the figure of the
+       runs of signoff_run1 count each slice at 62.5 mW, the figure of the
        slice's own sign-off run.
    * - Hand-off SPEF
      - The SPEF views are the flow's extraction with scaled capacitance, and
        the Liberty views are written from them. Flat timing reads the sign-off
-       runs' own extraction, which the hand-off folder carries beside them.
+       runs' own extraction, which ``make handoff`` carries in their place.
    * - Scan capture
      - Of the test modes only shift is timed. A capture cycle (``scan_en`` at
        0 with ``test_mode`` at 1) is not timed, and no capture pattern has

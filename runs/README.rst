@@ -140,6 +140,28 @@ estimate until extraction.
      - 0 (router), kit deck in its own run
      - 7,363
      - die 4,026.24 x 2,029.86 um
+   * - signoff_run1
+     - clct_slice
+     - 23dc2a2 to d8cf521, from an empty build
+     - GDS, whole sign-off run, release run
+     - +0.219
+     - 0.000
+     - +0.132 at fast
+     - 0
+     - 0 (router), kit deck clean
+     - 17,546
+     - die 980.16 x 1,761.48 um, 53.3% at the start
+   * - signoff_run1
+     - clct_top
+     - d8cf521
+     - GDS, sign-off run of every check but drc, release run; whole run with the extra DRC rules open
+     - +0.138
+     - 0.000
+     - +0.020 at fast; flat +0.065
+     - 0
+     - 0 (router), kit deck clean but for the latch-up rules, still running
+     - 6,829
+     - die 4,026.24 x 2,029.86 um
 
 2 Sizing
 ========

@@ -2,31 +2,31 @@ name,figure,value
 clct_slice,bench_cycles_per_evaluation,3
 clct_slice,bench_mbist_cycles,5134
 clct_slice,bench_prompt_latency_cycles,15
-clct_slice,cell_area_um2,359130
+clct_slice,cell_area_um2,358763
 clct_slice,core_area_um2,1.68489e+06
 clct_slice,die_area_um2,1.72653e+06
 clct_slice,excepted_endpoints,0
 clct_slice,exceptions,2
-clct_slice,hold_slack_ns,0.120402
+clct_slice,hold_slack_ns,0.131835
 clct_slice,period_ns,8.3166
-clct_slice,power_mw,62.0312
-clct_slice,setup_slack_ns,0.096161
-clct_slice,synth_cells,19099
+clct_slice,power_mw,62.5148
+clct_slice,setup_slack_ns,0.219183
+clct_slice,synth_cells,19145
 clct_slice,timed_endpoints,17508
-clct_slice,wire_length_um,1.87365e+06
+clct_slice,wire_length_um,1.83529e+06
 clct_top,bench_cycles_per_evaluation,3
 clct_top,bench_mbist_cycles,5134
 clct_top,bench_prompt_latency_cycles,15
-clct_top,cell_area_um2,259396
+clct_top,cell_area_um2,259251
 clct_top,core_area_um2,8.08088e+06
 clct_top,die_area_um2,8.1727e+06
 clct_top,excepted_endpoints,474
 clct_top,exceptions,12
-clct_top,hold_slack_ns,0.036245
+clct_top,hold_slack_ns,0.019532
 clct_top,max_delays_ns,28.3166
 clct_top,period_ns,8.3166
-clct_top,power_mw,268.072
-clct_top,setup_slack_ns,0.348318
+clct_top,power_mw,270.117
+clct_top,setup_slack_ns,0.138024
 clct_top,synth_cells,7363
 clct_top,timed_endpoints,23295
-clct_top,wire_length_um,1.81325e+06
+clct_top,wire_length_um,1.84067e+06

@@ -13,49 +13,56 @@ trigger primitives. Four hardened slices (`clct_slice`) stand in a row along
 the north of the block and the top logic (`clct_top`) in a band along the
 south, with both wide interfaces on the south edge.
 
-![Routed slice: four banks in one column, channels between each pair, the core region in the middle](doc/images/clct_slice_routed.png)
+![Routed top: four slices along the north with 30 um channels, the south band's cells as density, hit and primitive pins on the south edge, APB and test pins on the west edge](doc/images/clct_top_routed.png)
 
-The routed slice of run trial5, after its repair on the routed database. The
-routed top of run top_run1 is in `doc/images/clct_top_routed.png`.
+The routed top of the signing run signoff_run1. The slice picture
+(`doc/images/clct_slice_routed.png`) shows its four banks, the channels
+between them and the core region.
 
-**Status.** The design is not signed off. The RTL is frozen (section RTL
-freeze). The slice is routed to a GDS, and its whole sign-off run ends in
-SIGNOFF PASS (run trial5). The top is routed to a GDS against the slice's
-views, and its sign-off runs (run top_run1) pass every check but one: the
-kit's DRC deck has not run to its end on the top's GDS. Flat timing
-across both levels meets setup in every mode and corner but misses hold by up
-to 0.038 ns on hit input registers. Every open item stands in
-`signoff/pending` with its figure.
+**Status.** The design is not signed off. In the signing run signoff_run1 the
+slice's whole sign-off run and its release run end in SIGNOFF PASS, and the
+top's release run ends in SIGNOFF PASS with the kit's main DRC rules. The
+top's whole run, which also reads the kit's extra DRC rules, had not finished
+its latch-up deck when the work landed (61 minutes, flat on one
+thread); every other deck and every other check of the top passed. Flat
+timing meets setup and hold in every mode and corner, and every own check
+passes on the signing build. The open item stands in `signoff/pending`.
 
 ## Targets and results
 
-The table below compares the specification's targets with what has been
-measured. The RTL figures come from the bench (sign-off checks `bench` and
-`gatesim`), and the layout figures from the runs named in the last column
-(`runs/`). All layout figures rest on the kit's SRAM timing views.
+The table below compares the specification's targets with the signing run
+signoff_run1, one `make signoff` at commit d8cf521 (`runs/signoff_run1.rst`).
+The RTL figures come from the bench (sign-off checks `bench` and `gatesim`),
+the layout figures from the sign-off runs and the project's own checks of
+that run. All layout figures rest on the kit's SRAM timing views.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, setup, every mode | 8.3166 ns, WNS >= 0 | slice +0.096 ns, top +0.348 ns (sign-off, extracted); flat +0.097 ns | trial5, top_run1, `make flat-timing` |
-| Hold, every corner and mode | >= 0 | slice +0.120 ns, top +0.036 ns (sign-off); flat -0.038 ns on a hit input register | trial5, top_run1, `make flat-timing` |
+| Core clock, slow corner, setup, every mode | 8.3166 ns, WNS >= 0 | slice +0.219 ns, top +0.138 ns (sign-off, extracted); flat +0.138 ns | sign-off runs, `make flat-timing` |
+| Hold, every corner and mode | >= 0 | slice +0.132 ns, top +0.020 ns (sign-off); flat +0.065 ns at fast | sign-off runs, `make flat-timing` |
 | Throughput | 3 cycles an evaluation | 3.000 | bench `test=workload` |
 | Prompt latency | 18 cycles | 15 (depth 2) | bench `test=workload` |
-| Memory BIST, March C- on 16 banks | 6,000 cycles | 5,134 on RTL and on the top's routed netlist | bench `test=mbist`, `make bist-netlist` |
-| Slice cells at first synthesis | about 17,000 | 17,530 (`NUM_TEMPLATES` = 3) | trial5 synthesis |
-| Top's own cells | about 11,000 | 6,829 | top_run1 synthesis |
-| Slice starting utilization | 54% | 53.4% | trial5 |
-| Channels between slices | 40 um at most | 29.8 to 30.2 um | top_run1, `make check-top-floorplan` |
+| Memory BIST, March C- on 16 banks | 6,000 cycles | 5,134 on RTL and on the routed netlists | bench `test=mbist`, `make bist-netlist` |
+| Slice cells at first synthesis | about 17,000 | 17,546 (`NUM_TEMPLATES` = 3) | slice synthesis |
+| Top's own cells | about 11,000 | 6,829 | top synthesis |
+| Slice starting utilization | 54% | 53.3% | `make check-slice-floorplan` |
+| Channels between slices | 40 um at most | 29.76 to 30.24 um | `make check-top-floorplan` |
+| Outline (goal) | slice 1,731,000 um2, top 8,190,000 um2 | 1,726,532 and 8,172,704 um2 | sign-off `goals` |
 | Scan chain length | 1,100 flops | 604 (slice), 763 (top `clk`), 87 (`pclk`); every chain shifted on the routed netlists | `make scan-shift-slice`, `make scan-shift-top` |
-| Bank clock advance | >= 0.85 ns slow, >= 0.35 ns fast | 1.029 ns slow, 0.414 ns fast | trial5, `make check-slice-clock` |
-| Functional macro path slack | 0.4 ns | 1.754 ns (bank 2 read data) | trial5, `make check-macro-slack` |
-| Static IR drop | 3% a rail, 1.5% a level | slice 0.088% VDD and 0.096% VSS, top 0.149% and 0.140% | top_run1, `make check-ir-split` |
+| Bank clock advance | >= 0.85 ns slow, >= 0.35 ns fast | 1.050 ns slow, 0.453 ns fast | `make check-slice-clock` |
+| Slice clock lead at the top | within 0.125 ns of the insertion | -0.008 to +0.077 ns slow, -0.096 to -0.042 ns fast | `make check-top-clock` |
+| Functional macro path slack | 0.4 ns | 1.776 ns (bank 2 read data) | `make check-macro-slack` |
+| Static IR drop | 3% a rail, 1.5% a level | slice 0.099% VDD and 0.102% VSS, top 0.125% and 0.141% | `make check-ir-split` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no TopMetal2 line is wider than 5 um | `make check-tm2-spacing` |
-| Coverage of lines and branches | 90% | 100% and 100% at both levels | `signoff --only coverage` |
+| Antennas, kit deck without the diode exemption | ratio 200 (220 may stand) | no marker at either level | `make check-antenna-strict` |
+| Coverage of lines and branches | 90% | 100% and 100% at both levels | sign-off `coverage` |
+| Mutants caught | 85% all, 70% control | slice 30 of 30 and 18 of 20, top 29 of 30 and 18 of 20 | sign-off `mutants` |
 | No control output unknown after reset | none | none in the four-state run | `make four-state` |
+| Power at the workload | none | 62.5 mW a slice, 270.1 mW in all | sign-off `power` |
 
 ## RTL freeze
 
-The RTL is frozen at commit 23b3e3a. The slice synthesizes to 17,530 cells
+The RTL is frozen at commit 23b3e3a. The slice synthesizes to 17,546 cells
 without synthesis buffers and 2,527 flops (2,416 once the flow has removed
 the 111 row bits that no template reads), and the top to 6,829 cells and
 2,376 flops. The placed slice's core is 964.80 x 1,746.36 um (die 980.16 x
@@ -70,7 +77,7 @@ netlist as it was.
 | Path | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL: `top/`, `slice/` and `common/` wrappers |
-| `model/`, `tb/` | reference model and the self-checking top-level testbench |
+| `model/`, `tb/` | reference model, the self-checking testbench, and the slice's harness with its port assertions |
 | `constraints/` | one SDC per level; `SIGNOFF_MODE` selects `func`, `mbist` or `shift` |
 | `flow/` | Tcl flow per level on OpenROAD-flow-scripts, shared hooks in `flow/common` |
 | `scripts/` | the project's own checks and report helpers |
@@ -81,36 +88,51 @@ netlist as it was.
 ## Tools
 
 The flow needs the tools installed on the project's machines: the `signoff`
-command, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in
-`$PDK_ROOT`. The
-SRAM views and models are read from the kit in place.
+command, which is the project's sign-off, OpenROAD and OpenROAD-flow-scripts
+(`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout
+with its Python module, and the IHP SG13G2 kit in `$PDK_ROOT`. The SRAM views
+and models are read from the kit in place.
 
 ## Use
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage of both levels, the slice through placement with the floorplan and constraint checks, and early sign-off of both levels |
-| `make slice-place`, `make top-place` | synthesis, floorplan, grid and placement of a level |
-| `make slice-eco`, `make slice-views` | the routed and repaired slice, and its LEF, Liberty (one corner a session), GDS, netlist, SPEF and mode SDCs |
-| `make top-final`, `make top-views` | the routed top and its hand-off views |
-| `make views` | the hand-off views of both levels |
-| `make signoff` | every level rebuilt to GDS, `signoff run` on each with `--record`, then the project's own checks |
-| `make check-slice-clock`, `check-macro-slack`, `flat-timing` | bank clock advance, functional bank path slack, flat timing across both levels |
+| `make ci` | the test command: lock, design, bench, mutants and coverage of both levels, the slice bench harness against the top's RTL, the slice through placement with the floorplan and constraint checks, and early sign-off of both levels, the top's against the placed slice's timing views |
+| `make slice-place` | synthesis, floorplan, grid and placement of the slice |
+| `make slice-eco`, `make slice-views` | the routed and repaired slice, and its hand-off views |
+| `make top-place`, `make top-final`, `make top-views` | the top placed and routed against the routed slice's views, and its hand-off views |
+| `make views` | the hand-off views of both levels: GDS, LEF, Liberty of each corner (one corner a session), netlists with and without supply pins, SPEF of each corner and the SDC of each mode |
+| `make signoff` | every level rebuilt to GDS, `signoff run --record` on each, then the project's own checks |
+| `make handoff RUN=NAME` | the views, sign-off's parasitics, flat timing and the simulation results in `build/handoff` with a manifest |
+| `make check-slice-clock`, `check-top-clock`, `check-macro-slack`, `flat-timing` | bank clock advance, slice clock alignment at the top, functional bank path slack, flat timing across both levels, all on sign-off's extraction |
 | `make scan-shift-slice`, `scan-shift-top`, `four-state`, `bist-netlist` | scan shift through every chain, the four-state reset run, March C- on the routed netlists |
 | `make check-slice-floorplan`, `check-top-floorplan`, `check-tm2-spacing`, `check-ir-split` | floorplan, pin, scan and layer targets, TopMetal2 spacing and the IR-drop split |
+| `make check-antenna-strict`, `check-macro-edge-area` | the kit's antenna deck without its diode exemption on both GDS files, and the Metal3 minimum area along the slice edges in the complete top GDS |
 
 `.ci/run` calls `make ci`. The design is signed off only when a whole
-`signoff run` ends in SIGNOFF PASS at both levels and the own checks pass.
-`build/` is the work folder of every target and is not committed.
+`signoff run` ends in SIGNOFF PASS at both levels and the own checks pass in
+one `make signoff`. `build/` is the work folder of every target and is not
+committed.
+
+## Release 1.0
+
+Release 1.0 is the layout built at commit d8cf521 by the signing run signoff_run1
+(`runs/release-1.0.rst`). `signoff run --release` ends in SIGNOFF PASS at
+both levels: the slice with 30 checks and the top with 31, whose DRC reads
+the kit's main rules, since a release of over 10,000 cells leaves the extra
+rules out. It is not released as signed off, because the top's whole run with
+the extra rules did not finish in the signing run.
 
 ## Open items
 
-Open items are listed in `signoff/pending`, and the project's own checks that
-fail are listed there under keys without a colon. They are the top's DRC
-run and the hold misses of flat timing. The remaining mutant survivors and a bench-side
-weakness (slice draw 8 shows only at a slice port that the top bench does not
-watch) are argued in `runs/mutants.rst`. The flow's own mode `flow` leaves
-`test_mode` and `scan_en` free, so the flow's final reports show shift-only
-test-pin paths timed at the functional period; sign-off times them in `shift`,
-where they meet.
+`signoff/pending` lists one item: the latch-up rules of the kit's extra
+DRC rule set on the top's GDS, which had not finished in the signing run.
+Other weaknesses are stated with their runs: the top's registers arrive 0.05
+to 0.10 ns before the slices' at the fast corner, since one delay line serves
+both corners (`runs/top_run2.rst`); the slice's bench runs the top's bench
+against a harness that copies `clct_top.sv`, which CI holds equal to the RTL;
+the mutant survivors are argued in `runs/mutants.rst`; and no scan capture
+cycle is timed or simulated. The flow's own mode `flow` leaves `test_mode`
+and `scan_en` free, so the flow's final reports show shift-only test-pin
+paths timed at the functional period; sign-off times them in `shift`, where
+they meet.
