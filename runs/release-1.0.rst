@@ -38,7 +38,7 @@ signoff_run1. Each ran in a folder of its own.
      - SIGNOFF PASS, 31 checks passed. The DRC reads the kit's main rules, since a release of over 10,000 cells leaves the extra rules out.
    * - clct_top
      - whole, ``--record``
-     - not finished: the latch-up deck had run 61 minutes when the work landed; every other check and deck passed
+     - not finished: the latch-up deck had run 173 minutes when the work landed; every other check and deck passed
 
 A first release run of the top failed ``record`` alone (setup 0.138 ns
 against 0.348 ns recorded for top_run1), because the recorded run of the

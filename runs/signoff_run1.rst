@@ -70,7 +70,7 @@ synthesis, and started the top's whole sign-off run.
      - 270.1
      - 0.141%
    * - clct_top, whole, ``--record``
-     - not finished: the latch-up deck had run 61 minutes when the work landed; every other check and deck passed
+     - not finished: the latch-up deck had run 173 minutes when the work landed; every other check and deck passed
      - +0.138
      - +0.020
      - 270.1

@@ -23,7 +23,7 @@ between them and the core region.
 slice's whole sign-off run and its release run end in SIGNOFF PASS, and the
 top's release run ends in SIGNOFF PASS with the kit's main DRC rules. The
 top's whole run, which also reads the kit's extra DRC rules, had not finished
-its latch-up deck when the work landed (61 minutes, flat on one
+its latch-up deck when the work landed (173 minutes, flat on one
 thread); every other deck and every other check of the top passed. Flat
 timing meets setup and hold in every mode and corner, and every own check
 passes on the signing build. The open item stands in `signoff/pending`.
