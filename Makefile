@@ -649,7 +649,7 @@ HANDOFF_FILES = \
 	    $(level)/$(level)_$(corner).spef=$(BUILD)/signoff/$(level)/parasitics/$(FLAT_CORNER_$(corner)).spef)) \
 	$(foreach level,clct_slice clct_top,$(level)/signoff_report.json=$(BUILD)/signoff/$(level)/report.json) \
 	$(foreach file,summary.txt clock_arrival.txt port_groups.txt \
-	    $(foreach mode,func mbist shift,$(foreach corner,slow fast,$(mode)_$(corner).rpt)), \
+	    $(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,$(mode)_$(corner).rpt)), \
 	    flat_timing/$(file)=$(FLAT_DIR)/$(file)) \
 	simulation/bist_netlist.log=$(SIM_CHECKS)/bist/bist.log \
 	simulation/scan_shift_slice.log=$(SIM_CHECKS)/scan_slice/scan.log \

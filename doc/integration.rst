@@ -510,6 +510,21 @@ the routed netlist, then shift a marker and a pseudo-random pattern of twice
 its length through every chain. Both pass on the netlists of the signing
 run signoff_run1 (``runs/excerpts/signoff_run1_scan_shift.txt``).
 
+Capture
+-------
+
+A capture cycle is one pulse of the scan clock with ``scan_en`` at 0 and
+``test_mode`` still at 1, with ``rst_n`` and ``presetn`` held at 1. Flat
+timing times it as its own mode ``capture``: the constraints of ``shift``
+with ``scan_en`` held at 0, so that every functional path is timed at the
+scan clock's period. On the build of signoff_run1 it meets setup by 5.782 ns
+and hold by 0.184 ns at slow and 0.065 ns at fast
+(``runs/excerpts/signoff_run1_flat_capture.txt``). A capture at the
+functional period is not met: with ``test_mode`` at 1, ``rst_n`` reaches the
+register resets without its synchronizer and misses recovery by 0.120 ns at
+slow, so a capture at speed needs ``rst_n`` held static. No capture pattern
+has been simulated.
+
 Memory BIST
 -----------
 
@@ -773,8 +788,8 @@ and what has not been run, each with its reason. The list of open items is
        the Liberty views are written from them. Flat timing reads the sign-off
        runs' own extraction, which ``make handoff`` carries in their place.
    * - Scan capture
-     - Of the test modes only shift is timed. A capture cycle (``scan_en`` at
-       0 with ``test_mode`` at 1) is not timed, and no capture pattern has
+     - A capture cycle is timed at the scan clock's period only, in flat
+       timing's mode ``capture`` (section Capture). No capture pattern has
        been simulated.
    * - Top sign-off
      - The top's sign-off times each slice by its Liberty view, so it leaves

@@ -45,7 +45,7 @@ FLAT_SLICE_SPEF        ?= $(BUILD)/signoff/clct_slice/parasitics/%.spef
 FLAT_INSTANCES         ?= u_slice0 u_slice1 u_slice2 u_slice3
 FLAT_DRY_RUN           ?= 0
 FLAT_DIR               ?= $(TIMING_BUILD)/flat
-FLAT_MODES             := func mbist shift
+FLAT_MODES             := func mbist shift capture
 FLAT_CORNERS           := slow fast
 FLAT_CORNER_slow       := slow_1p08V_125C
 FLAT_CORNER_typ        := typ_1p20V_25C
@@ -74,22 +74,22 @@ flat-timing: $(BANK_LIBS) $(FLAT_NETLISTS)
 	        FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_SUMMARY=$$run.sum FLAT_CLOCKS=$$run.clk FLAT_PORTS=$$run.ports \
 	            $(TIMING_STA) scripts/flat_timing.tcl > $$run.rpt 2>&1; \
 	        if [ ! -s $$run.sum ]; then \
-	            printf '%-6s %-6s stopped, see %s\n' $$mode $$corner $$run.rpt > $$run.sum; \
+	            printf '%-7s %-6s stopped, see %s\n' $$mode $$corner $$run.rpt > $$run.sum; \
 	        fi; \
 	        tail -n 1 $$run.sum; \
 	    done; \
 	done
 	{ echo "Flat timing of $(FLAT_DESIGN), slack and TNS in ns"; \
-	  printf '%-6s %-6s %9s %12s %6s %9s %12s %6s %9s %9s %6s %6s  %s\n' Mode Corner "Setup WNS" "Setup TNS" Viol \
+	  printf '%-7s %-6s %9s %12s %6s %9s %12s %6s %9s %9s %6s %6s  %s\n' Mode Corner "Setup WNS" "Setup TNS" Viol \
 	      "Hold WNS" "Hold TNS" Viol Boundary Boundary Unann Time Verdict; \
-	  printf '%-6s %-6s %9s %12s %6s %9s %12s %6s %9s %9s %6s %6s\n' "" "" "" "" "" "" "" "" setup hold drivers s; \
+	  printf '%-7s %-6s %9s %12s %6s %9s %12s %6s %9s %9s %6s %6s\n' "" "" "" "" "" "" "" "" setup hold drivers s; \
 	  for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do cat $(FLAT_DIR)/$${mode}_$${corner}.sum; done; done; \
 	} > $(FLAT_DIR)/summary.txt
 	{ echo "Register clock arrival of clk in the flat run, ns"; \
-	  printf '%-6s %-6s %-9s %-9s %6s %8s %8s %8s %8s\n' Mode Corner Level Kind Count Mean Min Max Sigma; \
+	  printf '%-7s %-6s %-9s %-9s %6s %8s %8s %8s %8s\n' Mode Corner Level Kind Count Mean Min Max Sigma; \
 	  cat $(FLAT_DIR)/*.clk; } > $(FLAT_DIR)/clock_arrival.txt
 	{ echo "Worst path through each slice port group in the flat run, ns from the mean register clock arrival"; \
-	  printf '%-6s %-6s %-11s %-6s %9s %9s %9s %9s  %s\n' Mode Corner Group Dir Setup Sending Receiving Hold \
+	  printf '%-7s %-6s %-11s %-6s %9s %9s %9s %9s  %s\n' Mode Corner Group Dir Setup Sending Receiving Hold \
 	      "Hold endpoint"; \
 	  cat $(FLAT_DIR)/*.ports; } > $(FLAT_DIR)/port_groups.txt
 	grep -h '^FAIL' $(FLAT_DIR)/*.rpt | sort | uniq -c || true

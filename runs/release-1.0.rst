@@ -92,4 +92,5 @@ gathered 41 files (266 MB) with their checksums. A new clone with an empty
   (``signoff/pending``).
 - The top's registers arrive 0.05 to 0.10 ns before the slices' at the fast
   corner (``runs/top_run2.rst``).
-- No scan capture cycle is timed or simulated.
+- A scan capture cycle is timed at the scan clock only (flat timing's mode
+  ``capture``, ``runs/signoff_run1.rst`` section 5) and is not simulated.

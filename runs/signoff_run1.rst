@@ -176,3 +176,32 @@ d8cf521.
      - strict antenna ratios, top patience, empty pending list (top sign-off)
    * - d8cf521
      - top laid out against the routed slice's views (second call)
+
+5 Scan capture in flat timing
+=============================
+
+Flat timing gained a mode ``capture`` after the run: the constraints of
+``shift`` with ``scan_en`` held at 0, so that the functional paths are timed
+with ``test_mode`` at 1 at the scan clock's period. ``make flat-timing`` was
+run again on the build of signoff_run1 with it. Every mode passes, and
+capture gives the setup slack of shift (the reset recovery from ``rst_n``)
+and the hold slack of func (``runs/excerpts/signoff_run1_flat_capture.txt``):
+
+.. code-block:: text
+
+   capture slow       5.782        0.000      0     0.184        0.000      0     8.058     0.442      0     56  PASS
+   capture fast       8.363        0.000      0     0.065        0.000      0    11.478     0.209      0     55  PASS
+
+A first form of the mode read the constraints of ``func`` with ``test_mode``
+set to 1, which times a capture at the functional period. It failed at slow,
+on reset recovery from ``rst_n``, which in test mode reaches the register
+resets without its synchronizer:
+
+.. code-block:: text
+
+   capture slow      -0.120       -0.415      8     0.184        0.000      0    -0.120     0.442      0     48  FAIL
+   u_slice3/g_bank[3].u_channel.bist_fail$_DFFE_PN0P_/RESET_B (sg13g2_sdfrbpq_2)   10.230   10.350   -0.120 (VIOLATED)
+
+The statement of work names scan shift at 50 MHz and no capture at speed, so
+the mode keeps the scan clock, and the integration notes state that a capture
+at speed needs ``rst_n`` held static.

@@ -27,7 +27,7 @@ proc finish {} {
         set verdict "DRY-RUN"
     }
     set seconds [expr {([clock milliseconds] - $::start) / 1000.0}]
-    set line [format "%-6s %-6s %9s %12s %6s %9s %12s %6s %9s %9s %6s %6.0f  %s" $::mode $::corner \
+    set line [format "%-7s %-6s %9s %12s %6s %9s %12s %6s %9s %9s %6s %6.0f  %s" $::mode $::corner \
                   {*}[dict values $::figures] $seconds $verdict]
     set channel [open $::env(FLAT_SUMMARY) w]
     puts $channel $line
@@ -110,9 +110,24 @@ dict for {scope file} $spefs {
 
 # Read after the SPEFs, so that the mean clock arrival of the port budgets is
 # measured on the extracted trees
+#
+# Mode "capture" is the scan capture cycle: one clock pulse at the scan clock
+# with scan_en at 0, between two shifts. It reads the constraints of mode
+# shift, which hold test_mode at 1 and set the scan clock's period, with
+# scan_en then held at 0 so that every functional path is timed.
 set ::clock_tree_built 1
+# The SDC sets its own global 'mode', so the flat mode is kept apart.
+set flat_mode $mode
+if {$flat_mode eq "capture"} {
+    set ::env(SIGNOFF_MODE) shift
+}
 sta::redirect_string_begin
 read_sdc $::env(FLAT_SDC)
+if {$flat_mode eq "capture"} {
+    set_case_analysis 0 [get_ports scan_en]
+    set ::env(SIGNOFF_MODE) $flat_mode
+}
+set mode $flat_mode
 set sdc_messages [string trim [sta::redirect_string_end]]
 if {$sdc_messages ne ""} {
     puts "Constraints:\n$sdc_messages"
@@ -218,7 +233,7 @@ foreach group [lsort [dict keys $groups]] {
     foreach time $times {
         set sum [expr {$sum + ($time - $mean) ** 2}]
     }
-    set line [format "%-6s %-6s %-9s %-9s %6d %8.3f %8.3f %8.3f %8.3f" $mode $corner {*}$group $count $mean \
+    set line [format "%-7s %-6s %-9s %-9s %6d %8.3f %8.3f %8.3f %8.3f" $mode $corner {*}$group $count $mean \
                   [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {sqrt($sum / $count)}]]
     puts [string range $line 14 end]
     lappend clock_lines $line
@@ -347,7 +362,7 @@ if {[llength $blocks]} {
         }
         set hold_slack    [get_property [lindex $holds 0] slack]
         set hold_endpoint [get_full_name [get_property [lindex $holds 0] endpoint]]
-        set line [format "%-6s %-6s %-11s %-6s %9.3f %9.3f %9.3f %9.3f  %s" $mode $corner $pattern $direction $slack \
+        set line [format "%-7s %-6s %-11s %-6s %9.3f %9.3f %9.3f %9.3f  %s" $mode $corner $pattern $direction $slack \
                       $sending $receiving $hold_slack $hold_endpoint]
         puts [string range $line 14 end]
         lappend port_lines $line

@@ -104,7 +104,7 @@ and models are read from the kit in place.
 | `make views` | the hand-off views of both levels: GDS, LEF, Liberty of each corner (one corner a session), netlists with and without supply pins, SPEF of each corner and the SDC of each mode |
 | `make signoff` | every level rebuilt to GDS, `signoff run --record` on each, then the project's own checks |
 | `make handoff RUN=NAME` | the views, sign-off's parasitics, flat timing and the simulation results in `build/handoff` with a manifest |
-| `make check-slice-clock`, `check-top-clock`, `check-macro-slack`, `flat-timing` | bank clock advance, slice clock alignment at the top, functional bank path slack, flat timing across both levels, all on sign-off's extraction |
+| `make check-slice-clock`, `check-top-clock`, `check-macro-slack`, `flat-timing` | bank clock advance, slice clock alignment at the top, functional bank path slack, flat timing across both levels in `func`, `mbist`, `shift` and scan capture, all on sign-off's extraction |
 | `make scan-shift-slice`, `scan-shift-top`, `four-state`, `bist-netlist` | scan shift through every chain, the four-state reset run, March C- on the routed netlists |
 | `make check-slice-floorplan`, `check-top-floorplan`, `check-tm2-spacing`, `check-ir-split` | floorplan, pin, scan and layer targets, TopMetal2 spacing and the IR-drop split |
 | `make check-antenna-strict`, `check-macro-edge-area` | the kit's antenna deck without its diode exemption on both GDS files, and the Metal3 minimum area along the slice edges in the complete top GDS |
@@ -131,8 +131,9 @@ Other weaknesses are stated with their runs: the top's registers arrive 0.05
 to 0.10 ns before the slices' at the fast corner, since one delay line serves
 both corners (`runs/top_run2.rst`); the slice's bench runs the top's bench
 against a harness that copies `clct_top.sv`, which CI holds equal to the RTL;
-the mutant survivors are argued in `runs/mutants.rst`; and no scan capture
-cycle is timed or simulated. The flow's own mode `flow` leaves `test_mode`
+the mutant survivors are argued in `runs/mutants.rst`; and a scan capture
+cycle is timed at the scan clock only (flat timing's mode `capture`) and is
+not simulated. The flow's own mode `flow` leaves `test_mode`
 and `scan_en` free, so the flow's final reports show shift-only test-pin
 paths timed at the functional period; sign-off times them in `shift`, where
 they meet.
