@@ -597,7 +597,7 @@ OWN_CHECKS      := check-slice-floorplan check-macro-slack scan-shift-slice four
                    scan-shift-top bist-netlist flat-timing check-tm2-spacing check-ir-split check-antenna-strict \
                    check-macro-edge-area
 
-.PHONY: views signoff signoff-slice signoff-top handoff
+.PHONY: views signoff signoff-slice signoff-top own-checks handoff
 views: slice-views top-views
 
 signoff-slice: $(SLICE_VIEW_FILES)
@@ -625,6 +625,13 @@ signoff: slice-views
 	for level in clct_slice clct_top; do \
 	    [ "$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null)" = 0 ] || { echo "FAIL signoff $$level"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# The project's own checks on the built levels and sign-off's extraction, as
+# the last step of make signoff
+own-checks:
+	status=0; \
 	$(MAKE) --no-print-directory check-slice-clock CLOCK_DB=$(SLICE_ECO)/6_final.odb \
 	    CLOCK_SPEF=$(SLICE_PARASITICS)/%.spef || { echo "FAIL check-slice-clock"; status=1; }; \
 	for check in $(OWN_CHECKS); do \
