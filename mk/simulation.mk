@@ -4,7 +4,7 @@
 
 .PHONY: scan-shift-slice scan-shift-top four-state bist-netlist
 
-SIM_CHECKS := $(CURDIR)/build/sim_checks
+SIM_CHECKS := $(BUILD)/sim_checks
 SIM_KIT    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_CELLS  := $(SIM_CHECKS)/cells.v
 SIM_GATE   := tb/sg13g2_slgcp_1.sv
