@@ -15,9 +15,9 @@ SIM_SRAM   := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 IVERILOG := iverilog -g2012 -DFUNCTIONAL
 
 # Netlists under test
-SIM_SLICE_NETLIST     ?= build/clct_slice/results/ihp-sg13g2/clct_slice/eco/6_final.v
-SIM_TOP_NETLIST       ?= build/clct_top/results/ihp-sg13g2/clct_top/base/6_final.v
-SIM_TOP_SLICE_NETLIST ?= build/clct_slice/views/clct_slice.v
+SIM_SLICE_NETLIST     ?= $(BUILD)/clct_slice/results/ihp-sg13g2/clct_slice/eco/6_final.v
+SIM_TOP_NETLIST       ?= $(BUILD)/clct_top/results/ihp-sg13g2/clct_top/base/6_final.v
+SIM_TOP_SLICE_NETLIST ?= $(BUILD)/clct_slice/views/clct_slice.v
 
 # Limits and extra plusargs
 SCAN_MAX_LENGTH ?= 1000

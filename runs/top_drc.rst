@@ -109,3 +109,57 @@ diffusion as protection. The marker stands at 201.8.
 
 The check was seen to fail on a test layout of one gate under a 40 x 40 um
 Metal1 plate (7 markers, ratio 12,308).
+
+3 Time of the latch-up deck
+===========================
+
+Sign-off checks the top with each slice as a block that passed its own DRC
+and LVS, so the layout that the top's decks read holds the top's own cells
+only: 213,682 instances, 202,240 of them fill cells, against 210,000 or so
+in the slice's own layout. The slice's latch-up deck (``LU.c``, ``LU.c1``)
+ends in 20 minutes, while the top's had not ended after 99, 118 and 173
+minutes in three runs.
+
+To find what its time follows, the latch-up part of the extra rule set, as
+sign-off writes it for the slice (``extra4.drc`` of the slice's run folder),
+was run by hand with the switches of sign-off's command line (flat, one
+thread) on clipped copies of the top's checked layout, two or three side by
+side. These runs measure time only. Their markers, none, are no DRC result,
+since a clip cuts rows at its edges.
+
+.. list-table:: Latch-up deck time on parts of the top's layout (signoff_run1 GDS)
+   :header-rows: 1
+
+   * - Layout
+     - Width
+     - Time
+     - Peak memory
+   * - slice's own checked layout (whole slice)
+     - 0.98 mm
+     - 1,662 s (1,224 s in the slice's sign-off run)
+     - 1.2 GB
+   * - top, x from 0 to 1,006.56 um, full height
+     - 1.0 mm
+     - 742 s
+     - 0.65 GB
+   * - top, south band only, x from 0 to 1,006.56 um
+     - 1.0 mm
+     - 875 s
+     - 0.65 GB
+   * - top, x from 0 to 2,013.12 um, full height
+     - 2.0 mm
+     - 2,357 s
+     - 0.93 GB
+   * - top, south band only, x from 0 to 2,013.12 um
+     - 2.0 mm
+     - 2,732 s
+     - 0.93 GB
+
+Almost all of the time is the south band's, and doubling the width took
+3.1 to 3.2 times as long, which is the time growing as the width to the
+power 1.65. Every row of the band runs the full width of the die, 4.0 mm,
+and its fill cells carry the row's tie diffusion from cell to cell, so the
+deck works on one diffusion strip a row, four times as long as a slice's.
+The same growth from 2 mm to the full 4 mm gives about 2.4 hours for the
+whole top. Rows broken into shorter pieces would be expected to bring the
+deck near the slice's time; the layout was not changed for it.
