@@ -763,7 +763,10 @@ and what has not been run, each with its reason. The list of open items is
        0.064 pF. Flat timing of the chip with the bank views needs the same
        correction.
    * - Top DRC
-     - The kit's DRC deck passes on the top's GDS of run signoff_run1 in the release run, which reads the main rules, and in every deck of the whole run but the latch-up rules (LU.c, LU.c1) of the extra rule set. Those run flat on one thread over the whole die and had not finished after 173 minutes when the work landed (``signoff/pending``).
+     - The kit's DRC deck, main and extra rules, finds no marker on the top's
+       GDS of run signoff_run1. Its latch-up rules (``LU.c``, ``LU.c1``) run
+       flat on one thread and took 3 hours 52 minutes there, since the south
+       band's rows run the full width of the die (``runs/top_drc.rst``).
    * - Strict antenna deck
      - The kit's antenna deck without its diode exemption (``make
        check-antenna-strict``) finds no marker on either GDS of run

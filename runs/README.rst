@@ -154,12 +154,12 @@ estimate until extraction.
    * - signoff_run1
      - clct_top
      - d8cf521
-     - GDS, sign-off run of every check but drc, release run; whole run with the extra DRC rules open
+     - GDS, whole sign-off run (SIGNOFF PASS, second session), release run
      - +0.138
      - 0.000
      - +0.020 at fast; flat +0.065
      - 0
-     - 0 (router), kit deck clean but for the latch-up rules, still running
+     - 0 (router), kit deck clean with the extra rules
      - 6,829
      - die 4,026.24 x 2,029.86 um
 

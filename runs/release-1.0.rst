@@ -9,8 +9,11 @@ Release 1.0
 
 Release 1.0 is the layout that the signing run signoff_run1 built at commit
 d8cf521 (``runs/signoff_run1.rst``), with the records that landed after it.
-It is not released as signed off, because the top's whole sign-off run with
-the kit's extra DRC rules did not finish in that run.
+It is released as signed off: on that build both levels' whole sign-off runs
+and release runs end in SIGNOFF PASS, and every own check passes. The top's
+whole run was started again in a later session on the same build, after a
+session stop had ended the first one in its latch-up deck, so the run's steps
+did not all come from one call of ``make signoff``.
 
 1 Verdicts
 ==========
@@ -31,14 +34,17 @@ signoff_run1. Each ran in a folder of its own.
      - ``--release``
      - SIGNOFF PASS, 30 checks passed
    * - clct_top
-     - every check but ``drc``, ``--record``
+     - every check but ``drc``, ``--record`` (first session)
      - SIGNOFF PARTIAL, 29 checks passed, none failed
    * - clct_top
      - ``--release``
      - SIGNOFF PASS, 31 checks passed. The DRC reads the kit's main rules, since a release of over 10,000 cells leaves the extra rules out.
    * - clct_top
      - whole, ``--record``
-     - not finished: the latch-up deck had run 173 minutes when the work landed; every other check and deck passed
+     - SIGNOFF PASS, 30 checks passed; frozen, rebuilt, faults and record not applicable. The DRC reads the kit's main and extra rules and finds no marker (14,357 s). A first whole run had been ended by a session stop after 173 minutes.
+   * - clct_top
+     - ``--release``, again after the whole run
+     - SIGNOFF PASS, 31 checks passed; frozen, rebuilt and faults not applicable. The record check compares the figures of the whole run.
 
 A first release run of the top failed ``record`` alone (setup 0.138 ns
 against 0.348 ns recorded for top_run1), because the recorded run of the
@@ -79,17 +85,19 @@ recorded.
 3 Hand-off
 ==========
 
-``make handoff RUN=signoff_run1`` stops while the top's whole run has not
-written its report, since the report is one of its files. With the report of
-the top's run of every check but ``drc`` put in its place by hand, it
-gathered 41 files (266 MB) with their checksums. A new clone with an empty
-``HOME`` passed ``.ci/run`` at d8cf521 in 9 minutes 58 seconds.
+``make handoff RUN=signoff_run1`` on the signing build gathered 43 files
+(266 MB) with their checksums, once the top's whole run had written its
+report and the own checks had run again. A new clone with an empty ``HOME``
+passed ``.ci/run`` at d8cf521 in 9 minutes 58 seconds.
 
 4 Open items
 ============
 
-- The latch-up rules of the kit's extra DRC rule set on the top's GDS
-  (``signoff/pending``).
+``signoff/pending`` is empty. These weaknesses stay listed:
+
+- The top's latch-up deck takes nearly four hours, which makes ``make
+  signoff`` about six hours long. Runs on parts of the layout trace the time
+  to the south band's rows of full die width (``runs/top_drc.rst``).
 - The top's registers arrive 0.05 to 0.10 ns before the slices' at the fast
   corner (``runs/top_run2.rst``).
 - A scan capture cycle is timed at the scan clock only (flat timing's mode

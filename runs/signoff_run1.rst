@@ -33,6 +33,16 @@ called again at d8cf521 in the same build folder. It found every slice stage
 up to date, ran the slice's whole sign-off again, rebuilt the top from
 synthesis, and started the top's whole sign-off run.
 
+A session stop ended that whole run after 173 minutes, in its latch-up deck,
+before ``make signoff`` reached its own checks. In the next session the
+top's whole run was started again on the same build, from the same checkout
+at d8cf521 (``signoff run -j 8 --record signoff/clct_top.toml``, as the
+Makefile's ``signoff-top`` runs it). It ended in SIGNOFF PASS after 3 hours
+59 minutes, 3 hours 52 minutes of them in the latch-up deck. The own checks,
+the last step of ``make signoff``, were run on the build as ``make
+own-checks`` (section 2). So every step of ``make signoff`` ran on one build
+from one commit, but not in one call.
+
 2 Results
 =========
 
@@ -69,20 +79,34 @@ synthesis, and started the top's whole sign-off run.
      - +0.020
      - 270.1
      - 0.141%
-   * - clct_top, whole, ``--record``
-     - not finished: the latch-up deck had run 173 minutes when the work landed; every other check and deck passed
+   * - clct_top, ``--release`` again, after the whole run
+     - SIGNOFF PASS, 31 checks (``runs/excerpts/signoff_run1_top_release.txt``)
+     - +0.138
+     - +0.020
+     - 270.1
+     - 0.141%
+   * - clct_top, whole, ``--record`` (second session)
+     - SIGNOFF PASS, 30 checks; drc 3 of 3 items, no marker, 14,357 s
      - +0.138
      - +0.020
      - 270.1
      - 0.141%
 
 The top's whole run reads the kit's extra rules too. Its latch-up deck
-(``LU.c``, ``LU.c1``) runs flat on one thread over the whole die, and on the
-GDS files of top_run1 and top_run2 it had not finished after 99 and 118
-minutes. Every other deck of the top finished with no marker.
+(``LU.c``, ``LU.c1``) runs flat on one thread over the whole die. On the GDS
+files of top_run1 and top_run2 it had been stopped unfinished after 99 and
+118 minutes, and in the first whole run of signoff_run1 after 173. In the
+second it ended with no marker after 13,917 s, with every other deck of the
+top clean (``runs/top_drc.rst``). The check lines of that run are in
+``runs/excerpts/signoff_run1_top_whole.txt``.
 
 The project's own checks were run on the build of the signing run at commit
-d8cf521 while the top's whole run went on, each as its make target:
+d8cf521 while the top's first whole run went on, each as its make target.
+They were run again while the second went on, as ``make own-checks`` at
+commit 50a7ed6 (the same scripts, with flat timing's mode ``capture``
+added). That pass failed ``check-ir-split`` alone, because the whole run had
+not yet written the report that it reads; it passed once the run had ended.
+The results of both passes agree:
 
 .. list-table:: Own checks on the signing build
    :header-rows: 1
@@ -104,17 +128,23 @@ d8cf521 while the top's whole run went on, each as its make target:
    * - ``bist-netlist``
      - pass; 5,134 cycles (limit 6,000)
    * - ``flat-timing``
-     - pass; setup +0.138 ns, hold +0.184 ns slow and +0.065 ns fast
+     - pass; setup +0.138 ns, hold +0.184 ns slow and +0.065 ns fast; scan
+       capture setup +5.782 ns (second pass)
    * - ``check-tm2-spacing``
      - pass
-   * - ``check-ir-split`` (top report of the run without drc)
+   * - ``check-ir-split`` (top report of the whole run)
      - pass; VDD 0.099% + 0.125%, VSS 0.102% + 0.141%
    * - ``check-antenna-strict``
      - pass; no marker on either GDS
    * - ``check-macro-edge-area``
      - pass; 760 Metal3 polygons along the slice edges, none under 0.144 um2
 
-Excerpts are in ``runs/excerpts/signoff_run1_*.txt``. The own pass of ``make signoff`` follows the top's whole run and had not started when the work landed; the results above come from the same make targets on the same build.
+Excerpts are in ``runs/excerpts/signoff_run1_*.txt``. In the second pass
+the three netlist simulations read the netlists of another build, since
+their paths did not follow the build folder named on make's command line.
+Commit c34dcd3 corrects the paths, and the simulations were run again on
+the signing build with it (scan shift of both levels, BIST and the
+four-state run), with the results above.
 
 3 Clock alignment in the flat run
 =================================

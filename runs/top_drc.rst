@@ -35,7 +35,7 @@ along their edges only.
    * - extra rules 4 (latch-up, ``LU.c``, ``LU.c1``)
      - stopped unfinished after 99 minutes
      - stopped unfinished after 118 minutes
-     - not finished at landing (``signoff/pending``)
+     - 0, in 13,917 s (a first run was ended by a session stop after 173 minutes)
    * - extra rules 5 (maximal rule set)
      - 1 (``M3.d``)
      - 0
@@ -47,8 +47,10 @@ along their edges only.
 
 The well deck took 4 minutes here against 18 in the first attempt, which
 ran beside the slice's layout flow. The latch-up deck runs flat on one
-thread over the whole die and takes over an hour, so the top's sign-off
-configuration now lengthens every time-out four times (``patience = 4``).
+thread over the whole die and took 3 hours 52 minutes on signoff_run1's GDS,
+so the top's sign-off configuration lengthens every time-out four times
+(``patience = 4``, 12 hours for a deck). The whole DRC check of that run
+took 14,357 s (``runs/excerpts/signoff_run1_top_whole.txt``).
 
 The ``M3.d`` marker of top_run1 (Metal3 area 0.114 um2 against 0.144 um2)
 lies inside ``u_slice0`` at (604.71, 258.20) to (605.28, 258.40), 1.16 um
@@ -118,14 +120,15 @@ and LVS, so the layout that the top's decks read holds the top's own cells
 only: 213,682 instances, 202,240 of them fill cells, against 210,000 or so
 in the slice's own layout. The slice's latch-up deck (``LU.c``, ``LU.c1``)
 ends in 20 minutes, while the top's had not ended after 99, 118 and 173
-minutes in three runs.
+minutes in three runs and ended after 232 minutes in a fourth.
 
 To find what its time follows, the latch-up part of the extra rule set, as
 sign-off writes it for the slice (``extra4.drc`` of the slice's run folder),
 was run by hand with the switches of sign-off's command line (flat, one
 thread) on clipped copies of the top's checked layout, two or three side by
 side. These runs measure time only. Their markers, none, are no DRC result,
-since a clip cuts rows at its edges.
+since a clip cuts rows at its edges. They ran while the top's second whole
+run went on.
 
 .. list-table:: Latch-up deck time on parts of the top's layout (signoff_run1 GDS)
    :header-rows: 1
@@ -158,8 +161,15 @@ since a clip cuts rows at its edges.
 Almost all of the time is the south band's, and doubling the width took
 3.1 to 3.2 times as long, which is the time growing as the width to the
 power 1.65. Every row of the band runs the full width of the die, 4.0 mm,
-and its fill cells carry the row's tie diffusion from cell to cell, so the
-deck works on one diffusion strip a row, four times as long as a slice's.
+and its fill cells carry the row's tie diffusion from cell to cell, so each
+row holds one diffusion strip four times as long as a slice row's. That
+strip is the likely cause; the run below with gaps in the rows supports it.
 The same growth from 2 mm to the full 4 mm gives about 2.4 hours for the
-whole top. Rows broken into shorter pieces would be expected to bring the
-deck near the slice's time; the layout was not changed for it.
+whole top; the deck took 3.9 hours in the whole run of signoff_run1, beside
+the project's own checks and other runs.
+
+The band's 2.0 mm clip was run once more with every instance removed from a
+strip 2 um wide every 250 um, as gaps in the rows would leave them. The deck
+then took 254 s against 2,732 s. Cutting the band's rows into pieces of
+about 250 um by placement keep-outs would therefore be expected to bring the
+top's deck to some minutes. The signed layout keeps its full rows.

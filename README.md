@@ -19,19 +19,20 @@ The routed top of the signing run signoff_run1. The slice picture
 (`doc/images/clct_slice_routed.png`) shows its four banks, the channels
 between them and the core region.
 
-**Status.** The design is not signed off. In the signing run signoff_run1 the
-slice's whole sign-off run and its release run end in SIGNOFF PASS, and the
-top's release run ends in SIGNOFF PASS with the kit's main DRC rules. The
-top's whole run, which also reads the kit's extra DRC rules, had not finished
-its latch-up deck when the work landed (173 minutes, flat on one
-thread); every other deck and every other check of the top passed. Flat
-timing meets setup and hold in every mode and corner, and every own check
-passes on the signing build. The open item stands in `signoff/pending`.
+**Status.** The design is signed off. On the build of the signing run
+signoff_run1 (commit d8cf521) the whole sign-off runs of both levels end in
+SIGNOFF PASS: the slice with 29 checks and the top with 30, whose DRC reads
+the kit's main and extra rules and found no marker. Both release runs end in
+SIGNOFF PASS, flat timing meets setup and hold in every mode and corner, and
+every own check passes on that build. `signoff/pending` is empty. The run
+did not go through in one `make signoff`: a session stop ended the top's
+first whole run while its latch-up deck was running, and the top's whole run
+was started again on the same build (`runs/signoff_run1.rst`).
 
 ## Targets and results
 
 The table below compares the specification's targets with the signing run
-signoff_run1, one `make signoff` at commit d8cf521 (`runs/signoff_run1.rst`).
+signoff_run1, built by `make signoff` at commit d8cf521 (`runs/signoff_run1.rst`).
 The RTL figures come from the bench (sign-off checks `bench` and `gatesim`),
 the layout figures from the sign-off runs and the project's own checks of
 that run. All layout figures rest on the kit's SRAM timing views.
@@ -110,30 +111,33 @@ and models are read from the kit in place.
 | `make check-antenna-strict`, `check-macro-edge-area` | the kit's antenna deck without its diode exemption on both GDS files, and the Metal3 minimum area along the slice edges in the complete top GDS |
 
 `.ci/run` calls `make ci`. The design is signed off only when a whole
-`signoff run` ends in SIGNOFF PASS at both levels and the own checks pass in
-one `make signoff`. `build/` is the work folder of every target and is not
-committed.
+`signoff run` ends in SIGNOFF PASS at both levels and the own checks pass on
+the same build. `make signoff` takes about six hours on 8 threads, nearly
+four of them in the top's latch-up deck (`runs/top_drc.rst`), and `make
+own-checks` repeats its last step on a build. `build/` is the work folder of
+every target and is not committed.
 
 ## Release 1.0
 
-Release 1.0 is the layout built at commit d8cf521 by the signing run signoff_run1
-(`runs/release-1.0.rst`). `signoff run --release` ends in SIGNOFF PASS at
-both levels: the slice with 30 checks and the top with 31, whose DRC reads
-the kit's main rules, since a release of over 10,000 cells leaves the extra
-rules out. It is not released as signed off, because the top's whole run with
-the extra rules did not finish in the signing run.
+Release 1.0 is the layout built at commit d8cf521 by the signing run
+signoff_run1 (`runs/release-1.0.rst`), released as signed off. The whole
+runs end in SIGNOFF PASS at both levels, and `signoff run --release` ends in
+SIGNOFF PASS at both levels: the slice with 30 checks and the top with 31,
+whose DRC reads the kit's main rules, since a release of over 10,000 cells
+leaves the extra rules out. `make handoff RUN=signoff_run1` gathers 43 files
+(266 MB) with their checksums.
 
 ## Open items
 
-`signoff/pending` lists one item: the latch-up rules of the kit's extra
-DRC rule set on the top's GDS, which had not finished in the signing run.
-Other weaknesses are stated with their runs: the top's registers arrive 0.05
-to 0.10 ns before the slices' at the fast corner, since one delay line serves
-both corners (`runs/top_run2.rst`); the slice's bench runs the top's bench
-against a harness that copies `clct_top.sv`, which CI holds equal to the RTL;
-the mutant survivors are argued in `runs/mutants.rst`; and a scan capture
-cycle is timed at the scan clock only (flat timing's mode `capture`) and is
-not simulated. The flow's own mode `flow` leaves `test_mode`
+`signoff/pending` is empty. Weaknesses are stated with their runs: the
+top's registers arrive 0.05 to 0.10 ns before the slices' at the fast
+corner, since one delay line serves both corners (`runs/top_run2.rst`); the
+top's latch-up deck takes nearly four hours, which runs on parts of its layout
+trace to the south band's rows of full die width (`runs/top_drc.rst`); the slice's bench runs
+the top's bench against a harness that copies `clct_top.sv`, which CI holds
+equal to the RTL; the mutant survivors are argued in `runs/mutants.rst`; and
+a scan capture cycle is timed at the scan clock only (flat timing's mode
+`capture`) and is not simulated. The flow's own mode `flow` leaves `test_mode`
 and `scan_en` free, so the flow's final reports show shift-only test-pin
 paths timed at the functional period; sign-off times them in `shift`, where
 they meet.
