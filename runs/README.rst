@@ -162,6 +162,17 @@ estimate until extraction.
      - 0 (router), kit deck clean with the extra rules
      - 6,829
      - die 4,026.24 x 2,029.86 um
+   * - bandcut1
+     - clct_top
+     - bb5ad40 (trial flow; the same lines stand behind ``TOP_BAND_PIECE_UM``)
+     - GDS, whole sign-off run (FAIL on a stale pending row only)
+     - +0.111
+     - 0.000
+     - +0.025 at fast
+     - 0
+     - 0 (router), kit deck clean with the extra rules, latch-up deck 659 s
+     - 6,829
+     - die 4,026.24 x 2,029.86 um, band rows cut every 235.9 um
 
 2 Sizing
 ========

@@ -173,3 +173,46 @@ strip 2 um wide every 250 um, as gaps in the rows would leave them. The deck
 then took 254 s against 2,732 s. Cutting the band's rows into pieces of
 about 250 um by placement keep-outs would therefore be expected to bring the
 top's deck to some minutes. The signed layout keeps its full rows.
+
+4 Trial bandcut1: the band's rows in pieces
+===========================================
+
+To try the cut on the whole top, the top was laid out again from synthesis
+with hard placement keep-outs of four sites across the band every 235.9 um,
+16 in all, in a build holding the slice of signoff_run1. The keep-outs are
+the lines that ``flow/clct_top/placement.tcl`` now applies when the
+environment sets ``TOP_BAND_PIECE_UM=250``; in the trial they were applied
+without the switch. No cell and no fill cell stands in a gap of the placed
+or the finished top. The top's whole sign-off run then gave:
+
+.. list-table:: Top of signoff_run1 and of trial bandcut1
+   :header-rows: 1
+
+   * - Figure
+     - signoff_run1
+     - bandcut1
+   * - Latch-up deck (s)
+     - 13,917
+     - 659
+   * - Whole drc check (s)
+     - 14,357
+     - 1,378
+   * - DRC markers, main and extra rules
+     - 0
+     - 0
+   * - Setup slack, slow (ns)
+     - +0.138
+     - +0.111
+   * - Hold slack, fast (ns)
+     - +0.020
+     - +0.025
+   * - Power (mW)
+     - 270.1
+     - 270.4
+
+The trial's verdict was SIGNOFF FAIL, on one item only: its checkout still
+listed the top's DRC in the pending file, and sign-off fails a row under
+which nothing fails. Every other check passed. The own checks were not run
+on the trial. The signed layout of release 1.0 keeps its full rows, and
+``make`` builds it so by default.
+

@@ -39,3 +39,26 @@ foreach west [lrange $slices 0 end-1] east [lrange $slices 1 end] {
     blockage [lindex $west 2] [expr {[lindex $west 1] - $halo}] [lindex $east 0] \
         [expr {double([$core yMax]) / $units}]
 }
+
+# Band rows in pieces, off unless the environment sets TOP_BAND_PIECE_UM above 0
+# The band's rows run the full width of the die, and the fill cells carry
+# each row's tie diffusion from cell to cell. The kit's latch-up rules take
+# time that grows faster than the length of those strips: on the top of run
+# signoff_run1 they ran 13,917 s, and 659 s on the top of trial bandcut1,
+# whose rows were cut every 236 um. Gaps of four sites cut the band's rows
+# into pieces of at most TOP_BAND_PIECE_UM. The signed layout keeps full rows.
+set piece [expr {[info exists ::env(TOP_BAND_PIECE_UM)] ? $::env(TOP_BAND_PIECE_UM) : 0}]
+if {$piece > 0} {
+    set gap      [expr {4 * 0.48}]
+    set band_top [expr {[lindex [lindex $slices 0] 1] - $halo}]
+    set core_llx [expr {double([$core xMin]) / $units}]
+    set core_lly [expr {double([$core yMin]) / $units}]
+    set core_urx [expr {double([$core xMax]) / $units}]
+    set pieces   [expr {int(ceil(($core_urx - $core_llx) / $piece))}]
+    set step     [expr {($core_urx - $core_llx) / $pieces}]
+    for {set index 1} {$index < $pieces} {incr index} {
+        set cut [expr {$core_llx + round($index * $step / 0.48) * 0.48}]
+        blockage [expr {$cut - $gap / 2}] $core_lly [expr {$cut + $gap / 2}] $band_top
+    }
+    puts "Band rows cut at [expr {$pieces - 1}] places, [format %.1f $step] um apart"
+}
