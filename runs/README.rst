@@ -164,7 +164,7 @@ estimate until extraction.
      - die 4,026.24 x 2,029.86 um
    * - bandcut1
      - clct_top
-     - bb5ad40 (trial flow; the same lines stand behind ``TOP_BAND_PIECE_UM``)
+     - 50a7ed6 with the band rows cut unconditionally (now ``TOP_BAND_PIECE_UM=250``)
      - GDS, whole sign-off run (FAIL on a stale pending row only)
      - +0.111
      - 0.000

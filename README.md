@@ -133,7 +133,10 @@ leaves the extra rules out. `make handoff RUN=signoff_run1` gathers 43 files
 top's registers arrive 0.05 to 0.10 ns before the slices' at the fast
 corner, since one delay line serves both corners (`runs/top_run2.rst`); the
 top's latch-up deck takes nearly four hours, which runs on parts of its layout
-trace to the south band's rows of full die width (`runs/top_drc.rst`); the slice's bench runs
+trace to the south band's rows of full die width; with those rows cut
+every 236 um (`TOP_BAND_PIECE_UM=250`, off by default) the deck took 11
+minutes on trial bandcut1, a layout other than the signed one
+(`runs/top_drc.rst`); the slice's bench runs
 the top's bench against a harness that copies `clct_top.sv`, which CI holds
 equal to the RTL; the mutant survivors are argued in `runs/mutants.rst`; and
 a scan capture cycle is timed at the scan clock only (flat timing's mode
