@@ -739,9 +739,9 @@ for LVS or mode SDCs, nor the slice's netlist for LVS or mode SDCs.
 Known limits
 ============
 
-The block is not signed off. The table below lists what the hand-off rests on
-and what has not been run, each with its reason. The list of open items is
-``signoff/pending``.
+The block is signed off at both levels on the build of run signoff_run1,
+and ``signoff/pending`` is empty. The table below lists what the hand-off
+rests on and what has not been run, each with its reason.
 
 .. list-table::
    :header-rows: 1
