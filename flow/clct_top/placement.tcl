@@ -40,14 +40,15 @@ foreach west [lrange $slices 0 end-1] east [lrange $slices 1 end] {
         [expr {double([$core yMax]) / $units}]
 }
 
-# Band rows in pieces, off unless the environment sets TOP_BAND_PIECE_UM above 0
+# Band rows in pieces of at most TOP_BAND_PIECE_UM (250 unless the
+# environment sets it; 0 keeps full rows)
 # The band's rows run the full width of the die, and the fill cells carry
 # each row's tie diffusion from cell to cell. The kit's latch-up rules take
 # time that grows faster than the length of those strips: on the top of run
-# signoff_run1 they ran 13,917 s, and 659 s on the top of trial bandcut1,
-# whose rows were cut every 236 um. Gaps of four sites cut the band's rows
-# into pieces of at most TOP_BAND_PIECE_UM. The signed layout keeps full rows.
-set piece [expr {[info exists ::env(TOP_BAND_PIECE_UM)] ? $::env(TOP_BAND_PIECE_UM) : 0}]
+# signoff_run1, with full rows, they ran 13,917 s, and 659 s on the top of
+# trial bandcut1, whose rows were cut every 236 um. Gaps of four sites cut
+# the band's rows into pieces.
+set piece [expr {[info exists ::env(TOP_BAND_PIECE_UM)] ? $::env(TOP_BAND_PIECE_UM) : 250}]
 if {$piece > 0} {
     set gap      [expr {4 * 0.48}]
     set band_top [expr {[lindex [lindex $slices 0] 1] - $halo}]
