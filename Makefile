@@ -377,7 +377,7 @@ $(TOP_STAMPS)/cts: flow/clct_top/clock_taps.tcl flow/clct_top/clock.tcl $(TOP_IN
 	touch $@
 
 $(TOP_STAMPS)/route: flow/clct_top/global_route.tcl flow/clct_top/slice_diodes.tcl flow/common/routing.tcl \
-                     flow/common/route_repair.tcl
+                     flow/common/route_repair.tcl flow/clct_top/clock_trim.tcl flow/clct_top/clock_arrival.tcl
 	mkdir -p $(@D)
 	rm -f $(TOP_RESULTS)/5_1_grt.odb
 	touch $@

@@ -109,5 +109,9 @@ export CAP_MARGIN            = 20
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/route_repair.tcl
 
+# After detailed routing the delay line ahead of the register tree is
+# trimmed against the routed top's own extraction (clock_trim.tcl).
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/clock_trim.tcl
+
 # Filler only: decap cells are not used.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
