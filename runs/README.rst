@@ -173,6 +173,39 @@ estimate until extraction.
      - 0 (router), kit deck clean with the extra rules, latch-up deck 659 s
      - 6,829
      - die 4,026.24 x 2,029.86 um, band rows cut every 235.9 um
+   * - signoff_run2
+     - clct_slice
+     - 727a671, ``make signoff`` in one call from an empty build
+     - GDS, whole sign-off run (SIGNOFF PASS)
+     - +0.219
+     - 0.000
+     - +0.132 at fast
+     - 0
+     - 0 (router), kit deck clean
+     - 17,546
+     - routed DEF and netlist equal to signoff_run1's
+   * - signoff_run2
+     - clct_top
+     - 727a671, band rows cut by default
+     - GDS, whole sign-off run (SIGNOFF PASS); ``make signoff`` failed ``check-top-clock``
+     - +0.111
+     - 0.000
+     - +0.025 at fast; flat +0.061
+     - 0
+     - 0 (router), kit deck clean with the extra rules in 1,250 s
+     - 6,829
+     - slice clock pin 0.134 ns off its lead at fast
+   * - trim1
+     - clct_top
+     - b065d87's ``clock_trim.tcl`` on signoff_run2's routed top
+     - GDS, whole sign-off run (SIGNOFF PASS, not recorded)
+     - +0.112
+     - 0.000
+     - +0.020 at fast
+     - 0
+     - 0 (router), kit deck clean with the extra rules in 1,218 s
+     - 6,829
+     - slice clock pins within 0.095 ns of their lead
 
 2 Sizing
 ========
