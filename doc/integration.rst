@@ -13,7 +13,7 @@ Block in the chip
 =================
 
 TROUTDALE-CLCT is a hard block of 4,026.24 x 2,029.86 um in IHP SG13G2 (run
-signoff_run1). It sits on a muon endcap chamber board beside the link
+signoff_run3). It sits on a muon endcap chamber board beside the link
 deserializer, which abuts its south edge, delivers the comparator hits of one
 chamber and takes back two trigger primitives per crossing. APB, scan and test
 pins are on the west edge. The north and east edges carry no signal pins. The
@@ -120,10 +120,16 @@ SPEF of that corner, reads the slice SDC without the port driving cell, as
 the Liberty view is written, gives the clock port the slew that the top's
 trunk cell (``sg13g2_buf_16``) drives into it, and takes the mean clock
 arrival at the slice's registers. The clock script sizes the delay line from
-the slow and fast figures, and ``flow/clct_top/clock_arrival.tcl`` then holds
+the slow and fast figures with placement wires. Routed wires move the slice
+clock pins and the top's registers by different amounts, so after detailed
+routing ``flow/clct_top/clock_trim.tcl`` extracts the routed top, measures
+each slice clock pin at both corners with ``flow/clct_top/clock_arrival.tcl``,
+and changes each delay stage between ``sg13g2_dlygate4sd1_1`` and
+``sg13g2_dlygate4sd2_1``, which share one footprint, where that lowers the
+worst error (``runs/signoff_run2.rst``). ``make check-top-clock`` then holds
 each slice clock pin to within 0.125 ns of that lead at both corners.
 
-The table below gives the figures of the signing run signoff_run1 in
+The table below gives the figures of the signing run signoff_run3 in
 ``func`` mode, on sign-off's extraction of the routed top (``make
 check-top-clock``). The lead is the top registers' mean arrival after each
 slice clock pin.
@@ -132,18 +138,17 @@ slice clock pin.
 Corner  Insertion    Slice clock      Top registers'   Lead (ns)       Lead less
         (ns)         pins (ns)        mean (ns)                        insertion (ns)
 ======  ===========  ===============  ===============  ==============  ================
-slow    1.647        0.958 to 1.043   2.682            1.639 to 1.724  -0.008 to +0.077
+slow    1.647        0.999 to 1.074   2.726            1.651 to 1.727  +0.004 to +0.080
 typ     1.077        not measured     not measured     not measured    not measured
-fast    0.768        0.451 to 0.505   1.177            0.673 to 0.726  -0.096 to -0.042
+fast    0.768        0.468 to 0.524   1.197            0.673 to 0.728  -0.095 to -0.040
 ======  ===========  ===============  ===============  ==============  ================
 
 One delay line cannot match both corners, because the top's path from the
 slice pins to its registers shrinks more from slow to fast than the slice's
-tree does. The line is sized on placement estimates at the clock tree stage.
-In the flat run of signoff_run1 the top's registers arrive at 2.682 ns mean
-against 2.603 to 2.688 ns for the four slices at slow, and at 1.177 ns
-against 1.226 to 1.279 ns at fast, so 0.05 to 0.10 ns before the slices
-there. An earlier insertion figure of 2.048 ns carried the slice SDC's
+tree does. In the flat run of signoff_run3 the top's registers arrive at
+2.726 ns mean against 2.644 to 2.719 ns for the four slices at slow, and at
+1.197 ns against 1.243 to 1.298 ns at fast, so 0.05 to 0.10 ns before the
+slices there. An earlier insertion figure of 2.048 ns carried the slice SDC's
 driving cell on the clock port, which the top's trunk does not have, and put
 the slice registers 0.36 to 0.39 ns ahead of the top's at slow
 (``runs/top_run2.rst``).
@@ -227,7 +232,7 @@ constraints give the outside, which is the top's register and the route across
 the band, 35% of the period each way (2.911 ns at 8.3166 ns, 7.0 ns in shift),
 and the slice keeps 65% (5.406 ns) for its port buffer and register. The table
 below sets these budgets against the worst path through each port group in
-the flat run of signoff_run1 (``make flat-timing``,
+the flat run of signoff_run3 (``make flat-timing``,
 ``port_groups.txt``). Each path is split where it enters the receiving level,
 with the wire across the boundary counted to the sending side, and the times
 count from the mean register clock arrival of the whole design. The receiving
@@ -249,84 +254,84 @@ side includes the setup time and the setup uncertainty. ``test_mode`` and
    * - ``win_*``
      - in
      - 2.911
-     - 1.563
+     - 1.935
      - 5.406
-     - 2.476
-     - +4.278
-     - +0.223
+     - 2.438
+     - +3.944
+     - +0.235
    * - ``cfg_*``
      - in
      - 2.911
-     - 2.199
+     - 2.564
      - 5.406
-     - 2.170
-     - +3.948
-     - +0.275
+     - 1.923
+     - +3.830
+     - +0.327
    * - ``bist_*`` commands
      - in
      - 2.911
-     - 2.593
+     - 2.416
      - 5.406
-     - 1.518
-     - +4.206
-     - +0.344
+     - 1.718
+     - +4.182
+     - +0.390
    * - ``rst_n``
      - in
      - 2.911
-     - 1.517
+     - 1.335
      - 5.406
-     - 1.420
-     - +5.380
-     - +0.528
+     - 1.377
+     - +5.605
+     - +0.560
    * - ``scan_in``
      - in
      - 2.911
-     - 4.168
+     - 4.091
      - 5.406
-     - 1.936
-     - +2.213
-     - +0.224
+     - 1.956
+     - +2.270
+     - +0.220
    * - ``cand_*``
      - out
      - 2.911
-     - 2.033
+     - 2.042
      - 5.406
-     - 2.268
-     - +4.015
-     - +0.209
+     - 2.091
+     - +4.183
+     - +0.207
    * - ``stat_*``
      - out
      - 2.911
-     - 1.698
+     - 1.588
      - 5.406
-     - 1.759
-     - +4.860
-     - +0.335
+     - 1.567
+     - +5.161
+     - +0.341
    * - ``bist_fail``
      - out
      - 2.911
-     - 5.413
+     - 4.439
      - 5.406
-     - 1.494
-     - +1.409
-     - +0.625
+     - 2.377
+     - +1.501
+     - +0.592
    * - ``scan_out``
      - out
      - 2.911
-     - 4.800
+     - 4.223
      - 5.406
-     - 2.175
-     - +1.342
-     - +0.546
+     - 2.488
+     - +1.606
+     - +0.588
 
 The figures are from ``func`` mode. Three groups take more than their top-side
 budget, and each path still meets timing because the slice side uses less
 than its share. ``bist_fail`` passes through the top's combining logic ahead
-of its register (5.413 ns). ``scan_in`` and ``scan_out`` of chains 0 to 15
+of its register (4.439 ns). ``scan_in`` and ``scan_out`` of chains 0 to 15
 reach the slices from the block's own scan pins, whose port delay is 30% of
-the period before the route across the band (4.168 and 4.800 ns, and in
-shift 7.673 and 8.305 ns against 7.0 ns). In shift ``rst_n`` also reaches the
-slices from the block's pin, through the reset bypass, with 7.352 ns on the
+the period before the route across the band (4.091 and 4.223 ns, and in
+shift 7.596 and 7.728 ns against 7.0 ns). In shift ``rst_n`` also reaches the
+slices from the block's pin, through the reset bypass, with 7.081 ns on the
 top side. The slice's own sign-off would not see a slice change that used
 the rest of its share on these groups, so the flat run is the check for
 them.
@@ -417,14 +422,14 @@ top's drop to a slice's straps and the slice's own drop add. Each level gets
 1.5%, which is the limit of its own sign-off run, and ``make check-ir-split``
 (scripts/ir_split.py) adds the two sign-off figures of each rail and holds
 them to both limits. The figures below are those of the signing run
-signoff_run1, each slice drawing its own sign-off power of 62.5 mW in the
+signoff_run3, each slice drawing its own sign-off power of 62.5 mW in the
 top's run.
 
 ======  =========  =======  =======  =========
 Rail    Slice (%)  Top (%)  Sum (%)  Limit (%)
 ======  =========  =======  =======  =========
-VDD     0.099      0.125    0.224    3.0
-VSS     0.102      0.141    0.243    3.0
+VDD     0.099      0.291    0.390    3.0
+VSS     0.102      0.222    0.324    3.0
 ======  =========  =======  =======  =========
 
 The top's drop is counted from its TopMetal2 straps. The chip grid's drop to
@@ -441,7 +446,7 @@ than 1,000 flops, and no chain crosses a slice boundary.
 ``flow/common/scan_stitch.tcl`` builds the chains of each level after global
 placement. It takes the flops of each clock domain in rows of 40 um, west to
 east and back, and cuts them into equal chains. The chains are listed below
-with their lengths in the routed databases of the signing run signoff_run1,
+with their lengths in the routed databases of the signing run signoff_run3,
 which the scan shift simulation measured again.
 
 .. list-table::
@@ -508,7 +513,7 @@ The chains are shifted as follows:
 ``make scan-shift-top`` and ``make scan-shift-slice`` trace each chain through
 the routed netlist, then shift a marker and a pseudo-random pattern of twice
 its length through every chain. Both pass on the netlists of the signing
-run signoff_run1 (``runs/excerpts/signoff_run1_scan_shift.txt``).
+run signoff_run3 (``runs/excerpts/signoff_run3_scan_shift.txt``).
 
 Capture
 -------
@@ -517,13 +522,13 @@ A capture cycle is one pulse of the scan clock with ``scan_en`` at 0 and
 ``test_mode`` still at 1, with ``rst_n`` and ``presetn`` held at 1. Flat
 timing times it as its own mode ``capture``: the constraints of ``shift``
 with ``scan_en`` held at 0, so that every functional path is timed at the
-scan clock's period. On the build of signoff_run1 it meets setup by 5.782 ns
-and hold by 0.184 ns at slow and 0.065 ns at fast
-(``runs/excerpts/signoff_run1_flat_capture.txt``). A capture at the
+scan clock's period. On the build of signoff_run3 it meets setup by 5.982 ns
+and hold by 0.194 ns at slow and 0.061 ns at fast
+(``runs/excerpts/signoff_run3_flat_timing.txt``). A capture at the
 functional period is not met: with ``test_mode`` at 1, ``rst_n`` reaches the
-register resets without its synchronizer and misses recovery by 0.120 ns at
-slow, so a capture at speed needs ``rst_n`` held static. No capture pattern
-has been simulated.
+register resets without its synchronizer and missed recovery by 0.120 ns at
+slow on the build of signoff_run1, so a capture at speed needs ``rst_n``
+held static. No capture pattern has been simulated.
 
 Memory BIST
 -----------
@@ -544,7 +549,7 @@ run as follows:
    ``BIST_FAIL_MAP`` keeps the result until the next entry.
 
 The test takes 5,134 cycles on the routed netlists of the signing run
-signoff_run1 (``make bist-netlist``) and on the RTL (bench test ``mbist`` in
+signoff_run3 (``make bist-netlist``) and on the RTL (bench test ``mbist`` in
 its sign-off runs). The test overwrites the history that the delayed
 classes read, and no primitive is sent from the rise of ``mbist_en`` until the
 pipeline has drained after it falls. The delayed classes return once the
@@ -739,7 +744,7 @@ for LVS or mode SDCs, nor the slice's netlist for LVS or mode SDCs.
 Known limits
 ============
 
-The block is signed off at both levels on the build of run signoff_run1,
+The block is signed off at both levels on the build of run signoff_run3,
 and ``signoff/pending`` is empty. The table below lists what the hand-off
 rests on and what has not been run, each with its reason.
 
@@ -754,7 +759,7 @@ rests on and what has not been run, each with its reason.
        0.453 ns at fast), the functional bank path slack (1.776 ns) and the
        slice's Liberty views rest on the kit's timing views of
        ``RM_IHPSG13_1P_512x64_c2_bm_bist`` at the slow, typical and fast
-       corners (run signoff_run1).
+       corners (run signoff_run3).
    * - Bank capacitance limit
      - The kit's bank Liberty states the ``max_capacitance`` of ``A_DOUT`` in
        farads (6.4e-14) under a pF unit, which would stop repair at every
@@ -764,13 +769,15 @@ rests on and what has not been run, each with its reason.
        correction.
    * - Top DRC
      - The kit's DRC deck, main and extra rules, finds no marker on the top's
-       GDS of run signoff_run1. Its latch-up rules (``LU.c``, ``LU.c1``) run
-       flat on one thread and took 3 hours 52 minutes there, since the south
-       band's rows run the full width of the die (``runs/top_drc.rst``).
+       GDS of run signoff_run3 (1,043 s). Its latch-up rules (``LU.c``,
+       ``LU.c1``) run flat on one thread. The south band's rows end every
+       236 um (``TOP_BAND_PIECE_UM``); on the full-width rows of run
+       signoff_run1 those rules took 3 hours 52 minutes
+       (``runs/top_drc.rst``).
    * - Strict antenna deck
      - The kit's antenna deck without its diode exemption (``make
        check-antenna-strict``) finds no marker on either GDS of run
-       signoff_run1. On the top of run top_run2 it found one net at a ratio
+       signoff_run3. On the top of run top_run2 it found one net at a ratio
        of 201.8, which stands under the 220 that the tool's notes allow for
        this copy (``runs/top_drc.rst``).
    * - Clock alignment
@@ -784,7 +791,7 @@ rests on and what has not been run, each with its reason.
        those assertions.
    * - Slice power
      - The slice's Liberty view carries no power. The top's power and IR-drop
-       runs of signoff_run1 count each slice at 62.5 mW, the figure of the
+       runs of signoff_run3 count each slice at 62.5 mW, the figure of the
        slice's own sign-off run.
    * - Hand-off SPEF
      - The SPEF views are the flow's extraction with scaled capacitance, and

@@ -206,6 +206,28 @@ estimate until extraction.
      - 0 (router), kit deck clean with the extra rules in 1,218 s
      - 6,829
      - slice clock pins within 0.095 ns of their lead
+   * - signoff_run3
+     - clct_slice
+     - b065d87, ``make signoff`` in one call from an empty build
+     - GDS, whole sign-off run (SIGNOFF PASS), release run
+     - +0.219
+     - 0.000
+     - +0.132 at fast
+     - 0
+     - 0 (router), kit deck clean
+     - 17,546
+     - routed DEF equal to signoff_run1's
+   * - signoff_run3
+     - clct_top
+     - b065d87, band rows cut, delay line trimmed after routing
+     - GDS, whole sign-off run (SIGNOFF PASS), release run; every own check passes
+     - +0.111
+     - 0.000
+     - +0.021 at fast; flat +0.061
+     - 0
+     - 0 (router), kit deck clean with the extra rules in 1,043 s
+     - 6,829
+     - die 4,026.24 x 2,029.86 um; signing run of release 1.0
 
 2 Sizing
 ========

@@ -17,16 +17,16 @@ clct_slice,wire_length_um,1.83529e+06
 clct_top,bench_cycles_per_evaluation,3
 clct_top,bench_mbist_cycles,5134
 clct_top,bench_prompt_latency_cycles,15
-clct_top,cell_area_um2,259251
+clct_top,cell_area_um2,257460
 clct_top,core_area_um2,8.08088e+06
 clct_top,die_area_um2,8.1727e+06
 clct_top,excepted_endpoints,474
 clct_top,exceptions,12
-clct_top,hold_slack_ns,0.019532
+clct_top,hold_slack_ns,0.020983
 clct_top,max_delays_ns,28.3166
 clct_top,period_ns,8.3166
-clct_top,power_mw,270.117
-clct_top,setup_slack_ns,0.138024
+clct_top,power_mw,270.444
+clct_top,setup_slack_ns,0.110934
 clct_top,synth_cells,7363
 clct_top,timed_endpoints,23295
-clct_top,wire_length_um,1.84067e+06
+clct_top,wire_length_um,1.83418e+06

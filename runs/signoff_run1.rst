@@ -7,6 +7,10 @@
 Run signoff_run1: make signoff from a clean build
 =================================================
 
+Release 1.0 rests on the later run signoff_run3, which went through in one
+call of ``make signoff`` (``runs/signoff_run3.rst``). This record stays as
+the run went.
+
 1 How the run went
 ==================
 

@@ -3,9 +3,9 @@
    signoff_run2.rst  make signoff in one call, with the band's rows cut
    ----------------------------------------------------------------------------
 
-============================================================
-Run signoff_run2: make signoff in one call, band rows in cuts
-============================================================
+=========================================================
+Run signoff_run2: make signoff in one call, band rows cut
+=========================================================
 
 1 How the run went
 ==================

@@ -64,8 +64,9 @@ slice's own run, which reads its complete GDS, passes the deck. The top of
 top_run2 shows no such marker. ``make check-macro-edge-area``
 (scripts/macro_edge_area.py) now measures every Metal3 polygon of the
 complete top GDS within 5 um of each slice edge. It passes on top_run1
-(852 polygons, none under 0.144 um2) and on the signing run signoff_run1 (760) and fails on a test layout with one
-0.114 um2 wire end near a block edge.
+(852 polygons, none under 0.144 um2), on signoff_run1 and signoff_run3 (760
+each) and fails on a test layout with one 0.114 um2 wire end near a block
+edge.
 
 2 Strict antenna deck
 =====================
@@ -172,7 +173,7 @@ The band's 2.0 mm clip was run once more with every instance removed from a
 strip 2 um wide every 250 um, as gaps in the rows would leave them. The deck
 then took 254 s against 2,732 s. Cutting the band's rows into pieces of
 about 250 um by placement keep-outs would therefore be expected to bring the
-top's deck to some minutes. The signed layout keeps its full rows.
+top's deck to some minutes. The layout of signoff_run1 kept its full rows.
 
 4 Trial bandcut1: the band's rows in pieces
 ===========================================
@@ -213,6 +214,12 @@ or the finished top. The top's whole sign-off run then gave:
 The trial's verdict was SIGNOFF FAIL, on one item only: its checkout still
 listed the top's DRC in the pending file, and sign-off fails a row under
 which nothing fails. Every other check passed. The own checks were not run
-on the trial. The signed layout of release 1.0 keeps its full rows, and
-``make`` builds it so by default.
+on the trial.
+
+Commit 727a671 made the cut the default (``TOP_BAND_PIECE_UM`` 250; 0 keeps
+full rows). In the whole runs of the top inside ``make signoff`` the drc
+check then took 1,250 s (signoff_run2) and 1,043 s (signoff_run3), with no
+marker under the main and extra rules, and the latch-up deck no longer
+decides the length of a sign-off run. Release 1.0 is the layout of
+signoff_run3.
 

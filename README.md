@@ -15,32 +15,31 @@ south, with both wide interfaces on the south edge.
 
 ![Routed top: four slices along the north with 30 um channels, the south band's cells as density, hit and primitive pins on the south edge, APB and test pins on the west edge](doc/images/clct_top_routed.png)
 
-The routed top of the signing run signoff_run1. The slice picture
+The routed top of the signing run signoff_run3. The slice picture
 (`doc/images/clct_slice_routed.png`) shows its four banks, the channels
 between them and the core region.
 
-**Status.** The design is signed off. On the build of the signing run
-signoff_run1 (commit d8cf521) the whole sign-off runs of both levels end in
-SIGNOFF PASS: the slice with 29 checks and the top with 30, whose DRC reads
-the kit's main and extra rules and found no marker. Both release runs end in
-SIGNOFF PASS, flat timing meets setup and hold in every mode and corner, and
-every own check passes on that build. `signoff/pending` is empty. The run
-did not go through in one `make signoff`: a session stop ended the top's
-first whole run while its latch-up deck was running, and the top's whole run
-was started again on the same build (`runs/signoff_run1.rst`).
+**Status.** The design is signed off. The signing run signoff_run3 is one
+call of `make signoff` at commit b065d87, from a fresh clone with an empty
+`build/`, which ended with exit status 0 after 1 hour 51 minutes
+(`runs/signoff_run3.rst`). In it the whole sign-off runs of both levels end
+in SIGNOFF PASS, the slice with 29 checks and the top with 30, whose DRC
+reads the kit's main and extra rules and found no marker, and every own
+check passes. Both release runs on that build end in SIGNOFF PASS.
+`signoff/pending` is empty.
 
 ## Targets and results
 
 The table below compares the specification's targets with the signing run
-signoff_run1, built by `make signoff` at commit d8cf521 (`runs/signoff_run1.rst`).
+signoff_run3, built by `make signoff` at commit b065d87 (`runs/signoff_run3.rst`).
 The RTL figures come from the bench (sign-off checks `bench` and `gatesim`),
 the layout figures from the sign-off runs and the project's own checks of
 that run. All layout figures rest on the kit's SRAM timing views.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, setup, every mode | 8.3166 ns, WNS >= 0 | slice +0.219 ns, top +0.138 ns (sign-off, extracted); flat +0.138 ns | sign-off runs, `make flat-timing` |
-| Hold, every corner and mode | >= 0 | slice +0.132 ns, top +0.020 ns (sign-off); flat +0.065 ns at fast | sign-off runs, `make flat-timing` |
+| Core clock, slow corner, setup, every mode | 8.3166 ns, WNS >= 0 | slice +0.219 ns, top +0.111 ns (sign-off, extracted); flat +0.111 ns | sign-off runs, `make flat-timing` |
+| Hold, every corner and mode | >= 0 | slice +0.132 ns, top +0.021 ns (sign-off); flat +0.061 ns at fast | sign-off runs, `make flat-timing` |
 | Throughput | 3 cycles an evaluation | 3.000 | bench `test=workload` |
 | Prompt latency | 18 cycles | 15 (depth 2) | bench `test=workload` |
 | Memory BIST, March C- on 16 banks | 6,000 cycles | 5,134 on RTL and on the routed netlists | bench `test=mbist`, `make bist-netlist` |
@@ -51,15 +50,15 @@ that run. All layout figures rest on the kit's SRAM timing views.
 | Outline (goal) | slice 1,731,000 um2, top 8,190,000 um2 | 1,726,532 and 8,172,704 um2 | sign-off `goals` |
 | Scan chain length | 1,100 flops | 604 (slice), 763 (top `clk`), 87 (`pclk`); every chain shifted on the routed netlists | `make scan-shift-slice`, `make scan-shift-top` |
 | Bank clock advance | >= 0.85 ns slow, >= 0.35 ns fast | 1.050 ns slow, 0.453 ns fast | `make check-slice-clock` |
-| Slice clock lead at the top | within 0.125 ns of the insertion | -0.008 to +0.077 ns slow, -0.096 to -0.042 ns fast | `make check-top-clock` |
+| Slice clock lead at the top | within 0.125 ns of the insertion | +0.004 to +0.080 ns slow, -0.095 to -0.040 ns fast | `make check-top-clock` |
 | Functional macro path slack | 0.4 ns | 1.776 ns (bank 2 read data) | `make check-macro-slack` |
-| Static IR drop | 3% a rail, 1.5% a level | slice 0.099% VDD and 0.102% VSS, top 0.125% and 0.141% | `make check-ir-split` |
+| Static IR drop | 3% a rail, 1.5% a level | slice 0.099% VDD and 0.102% VSS, top 0.291% and 0.222% | `make check-ir-split` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no TopMetal2 line is wider than 5 um | `make check-tm2-spacing` |
 | Antennas, kit deck without the diode exemption | ratio 200 (220 may stand) | no marker at either level | `make check-antenna-strict` |
 | Coverage of lines and branches | 90% | 100% and 100% at both levels | sign-off `coverage` |
 | Mutants caught | 85% all, 70% control | slice 30 of 30 and 18 of 20, top 29 of 30 and 18 of 20 | sign-off `mutants` |
 | No control output unknown after reset | none | none in the four-state run | `make four-state` |
-| Power at the workload | none | 62.5 mW a slice, 270.1 mW in all | sign-off `power` |
+| Power at the workload | none | 62.5 mW a slice, 270.4 mW in all | sign-off `power` |
 
 ## RTL freeze
 
@@ -112,35 +111,38 @@ and models are read from the kit in place.
 
 `.ci/run` calls `make ci`. The design is signed off only when a whole
 `signoff run` ends in SIGNOFF PASS at both levels and the own checks pass on
-the same build. `make signoff` takes about six hours on 8 threads, nearly
-four of them in the top's latch-up deck (`runs/top_drc.rst`), and `make
-own-checks` repeats its last step on a build. `build/` is the work folder of
+the same build. `make signoff` took 1 hour 51 minutes on 8 threads in run
+signoff_run3, and `make own-checks` repeats its last step on a build. The
+south band's rows end every 236 um (`TOP_BAND_PIECE_UM`, 250 by default);
+with full rows (`TOP_BAND_PIECE_UM=0`) the top's latch-up deck alone took
+nearly four hours (`runs/top_drc.rst`). `build/` is the work folder of
 every target and is not committed.
 
 ## Release 1.0
 
-Release 1.0 is the layout built at commit d8cf521 by the signing run
-signoff_run1 (`runs/release-1.0.rst`), released as signed off. The whole
-runs end in SIGNOFF PASS at both levels, and `signoff run --release` ends in
-SIGNOFF PASS at both levels: the slice with 30 checks and the top with 31,
-whose DRC reads the kit's main rules, since a release of over 10,000 cells
-leaves the extra rules out. `make handoff RUN=signoff_run1` gathers 43 files
-(266 MB) with their checksums.
+Release 1.0 is the layout built at commit b065d87 by the signing run
+signoff_run3 (`runs/release-1.0.rst`), released as signed off. In that one
+`make signoff` the whole runs end in SIGNOFF PASS at both levels and every
+own check passes, and `signoff run --release` then ends in SIGNOFF PASS at
+both levels: the slice with 30 checks and the top with 31, whose DRC reads
+the kit's main rules, since a release of over 10,000 cells leaves the extra
+rules out. `make handoff RUN=signoff_run3` gathers 43 files (267 MB) with their
+checksums.
 
 ## Open items
 
 `signoff/pending` is empty. Weaknesses are stated with their runs: the
 top's registers arrive 0.05 to 0.10 ns before the slices' at the fast
 corner, since one delay line serves both corners (`runs/top_run2.rst`); the
-top's latch-up deck takes nearly four hours, which runs on parts of its layout
-trace to the south band's rows of full die width; with those rows cut
-every 236 um (`TOP_BAND_PIECE_UM=250`, off by default) the deck took 11
-minutes on trial bandcut1, a layout other than the signed one
-(`runs/top_drc.rst`); the slice's bench runs
-the top's bench against a harness that copies `clct_top.sv`, which CI holds
-equal to the RTL; the mutant survivors are argued in `runs/mutants.rst`; and
-a scan capture cycle is timed at the scan clock only (flat timing's mode
-`capture`) and is not simulated. The flow's own mode `flow` leaves `test_mode`
-and `scan_en` free, so the flow's final reports show shift-only test-pin
-paths timed at the functional period; sign-off times them in `shift`, where
-they meet.
+slice clock pins' lead is judged only on the routed top, where the delay
+line is trimmed in steps of 0.08 ns at slow, and the pins stand up to
+0.095 ns off it against a tolerance of 0.125 ns (`runs/signoff_run2.rst`);
+the top's share of static IR drop rose from 0.125% to 0.291% with the
+band's rows cut, at clock buffers on the bottom row (`runs/signoff_run2.rst`);
+the slice's bench runs the top's bench against a harness that copies
+`clct_top.sv`, which CI holds equal to the RTL; the mutant survivors are
+argued in `runs/mutants.rst`; and a scan capture cycle is timed at the scan
+clock only (flat timing's mode `capture`) and is not simulated. The flow's
+own mode `flow` leaves `test_mode` and `scan_en` free, so the flow's final
+reports show shift-only test-pin paths timed at the functional period;
+sign-off times them in `shift`, where they meet.
