@@ -89,7 +89,9 @@ signoff_run3. Each ran in a folder of its own.
 the one file changed in that checkout was ``runs/signoff.csv``, which the
 whole runs' ``--record`` wrote and which landed after the run. A new clone
 of d3ebe5c (the same flow as b065d87, with run records added) with an empty
-``HOME`` passed ``.ci/run`` in 10 minutes 10 seconds on 4 threads.
+``HOME`` passed ``.ci/run`` in 10 minutes 10 seconds on 4 threads, and a new
+clone of f254d23, which holds this run's records, in 7 minutes 5 seconds on
+12 threads.
 
 4 Open items
 ============
