@@ -147,6 +147,84 @@ the flow.
        empty slot. Lateness counts grid slots.
      - ``test=framing``, with a directed case, and the reference model.
 
+Findings E1 to E6 below come from the review of the release 1.1 plan, which
+adds ``TRIGGER_COUNT`` as a functional ECO on the routed top of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ECO copied the whole fan-in cones of the changed registers and
+       removed the old ones. Address 0x03C changes the next state of read-data
+       bits 15:0 and of the read-error register, whose cones span the whole
+       read mux, so hundreds of start cells would be removed and the frozen
+       placement would fail on each of them.
+     - serious
+     - The new leg joins the existing read-data and read-error cones at their
+       register inputs. Every start cell that is still removed is listed as an
+       exception of the frozen placement, with its reason.
+     - The whole sign-off run of the ``clct_top_eco1`` configuration, with
+       ``frozen``, ``equiv``, and ``goals`` on cells added, removed and
+       moved.
+   * - E2
+     - The counter took ``prim_data[15]`` without ``prim_valid``. A valid best
+       primitive held at the pins for a whole slot would add 3, a slot held
+       off after BIST exit could add 1, and an event flop without reset could
+       count before the first slot in a gate-level run from a random start.
+     - serious
+     - The event is ``prim_valid`` AND ``prim_data[15]``, taken by a register
+       that the core reset clears.
+     - Testbench cases of one count a slot, none during the BIST hold-off and
+       none before the first slot after the core reset, and the gate-level
+       runs from random starts (sign-off ``gatesim``).
+   * - E3
+     - The kit's fanout limit of 8 binds the clock leaves, so 18 new flops on
+       the nearest leaves would break it, and the new load would delay the
+       existing sinks. The synchronized core reset would take the same loads
+       without repair.
+     - serious
+     - New flops join only leaves with room under the limit, counted in the
+       database, or new leaf buffers on a branch with spare fanout.
+       ``repair_design`` runs on the touched signal nets, and skew and hold at
+       those leaves are checked again.
+     - Sign-off ``electrical``, ``clocks`` and ``slack`` on the ECO'd top,
+       and ``make flat-timing`` on it.
+   * - E4
+     - ``prim_data[15]`` is pin 277 of 293, about 3.8 mm east of the register
+       file, and the plan had no repeaters, repair or antenna step for the
+       net between them.
+     - serious
+     - The event register sits beside the primitive output registers, and its
+       net is buffered west to a second register in the register file, since
+       the crossing and the counter's carry chain in one cycle missed setup by
+       1.84 ns in the first trial of the ECO (``runs/eco1.rst``). Antenna
+       repair and detailed routing are repeated before fill.
+     - Sign-off ``electrical``, ``antenna``, ``slack`` and ``drc``, and
+       ``make check-antenna-strict`` on the ECO'd GDS.
+   * - E5
+     - CI left out the mutants, the coverage and the early run of the patched
+       RTL, so a fault of the patch would show only in ``make signoff``.
+     - minor
+     - CI runs them for ``clct_top_eco1`` as long as it stays near 20
+       minutes.
+     - ``make ci``, which runs ``lock``, ``design``, ``bench``, ``mutants``
+       and ``coverage`` of ``clct_top_eco1`` and its early run.
+   * - E6
+     - The router also moves neighbouring nets and the clock trunks, so a
+       ``nets_rerouted`` goal set from the changed nets alone fails, and the
+       slice clock alignment at the top can change.
+     - minor
+     - The goal is set from a trial of the ECO script, and the slice clock
+       alignment is checked again on the ECO'd layout.
+     - ``make check-top-clock`` and ``make flat-timing`` on the ECO'd top,
+       and the ``nets_rerouted`` goal set from a trial of the ECO script.
+
 Figures found sound
 ===================
 

@@ -532,6 +532,34 @@ slots, and low while the primitives are held off for BIST (section Memory BIST).
 It is the AND of the four slices' ``cand_valid`` flags, gated by the hold-off.
 Its first pulse after the core reset belongs to the first slot after the reset.
 
+Trigger counter
+---------------
+
+``TRIGGER_COUNT`` counts the slots sent with a valid best primitive. It adds 1
+for each cycle in which ``prim_valid`` is 1 and ``prim_data[15]``, the valid
+bit of the best primitive, is 1. A slot therefore adds at most 1. Slots held
+off for BIST add nothing, because ``prim_valid`` is low, and a cancelled slot
+without a candidate adds nothing either. Nothing is counted before the first
+slot after the core reset. The counter is 16 bits wide and saturates at
+0xFFFF, like ``EMPTY_COUNT``. The core reset clears it, and the APB reset
+leaves it unchanged.
+
+When the pins carry a ``prim_valid`` pulse in cycle ``t``, an event register
+takes ``prim_valid`` AND ``prim_data[15]`` at the edge that ends cycle ``t``.
+The event register sits beside the primitive output registers at the east end
+of the band, and its buffered net crosses the band to a second register in the
+register file, which takes the event at the edge that ends cycle ``t + 1``. The
+counter adds it at the edge that ends cycle ``t + 2``, which is the increment
+cycle of the slot, and holds the new count from cycle ``t + 3``. The second
+register is needed because the crossing and the counter's carry chain do not
+fit in one cycle together.
+
+``prim_valid`` rises only in cycles of grid phase 2, so the increment cycle
+of ``TRIGGER_COUNT`` always falls in grid phase 1. Clears and reads are
+performed in phase 2, so neither ever meets an increment of this counter. A
+clear or read performed in cycle ``t`` or earlier sees the count before the
+slot, and one performed in cycle ``t + 3`` or later sees it after the slot.
+
 APB register map
 ================
 
@@ -555,11 +583,17 @@ Address       Name                 Access     Reset            Contents
 0x030         ``EMPTY_COUNT``      RO, WC     0x0000_0000      cancelled slots
 0x034         ``SLIP_COUNT``       RO, WC     0x0000_0000      alignment slips
 0x038         ``PARITY_COUNT``     RO, WC     0x0000_0000      parity events of valid classes
+0x03C         ``TRIGGER_COUNT``    RO, WC     0x0000_0000      valid best primitives, new in release 1.1
 0x100-0x15C   ``MASK``             RW         0x0000_0000      hot-strip masks, 24 registers
 ============  ===================  =========  ===============  ==========================================
 
-WC marks a counter that any write clears, whatever its data. The fields of
-each register are given below, and bits not listed read 0.
+WC marks a counter that any write clears, whatever its data, and the write
+ends without ``apb_slverr``. The fields of each register are given below, and
+bits not listed read 0.
+
+``TRIGGER_COUNT`` is new in release 1.1. In release 1.0 the address 0x03C
+(word 0x00F) lies outside the map, so an access there ends with
+``apb_slverr``, reads 0 and changes nothing.
 
 Fields
 ------
@@ -611,7 +645,8 @@ Bits   Field               Meaning
 
 The counters hold their value in bits 15:0. ``PARITY_COUNT`` adds the number of
 parity events of each cycle over the 16 banks, which is 1 to 16 in a cycle with
-events.
+events. The increment of ``TRIGGER_COUNT`` is given in section Trigger
+counter.
 
 The 24 ``MASK`` registers sit at address ``0x100 + 4 * (4l + j)`` for layer
 ``l`` (0 to 5) and quarter ``j`` (0 to 3). Bit ``i`` masks half-strip
@@ -718,9 +753,12 @@ Counter against clear
 
 A counter clear is a write to its address, and it is applied in a cycle of
 grid phase 2. An increment in the same cycle is kept, so the counter then holds
-that cycle's increment (1 for ``EMPTY_COUNT`` and ``SLIP_COUNT``, and the
-number of events of that cycle for ``PARITY_COUNT``). A read in a
-cycle with an increment returns the value before it.
+that cycle's increment (1 for ``EMPTY_COUNT``, ``SLIP_COUNT`` and
+``TRIGGER_COUNT``, and the number of events of that cycle for
+``PARITY_COUNT``). A read in a cycle with an increment returns the value before
+it. The increment cycle of ``TRIGGER_COUNT`` is cycle ``t + 2`` for a
+``prim_valid`` pulse at the pins in cycle ``t``, which lies in grid phase 1,
+so for this counter the rule never applies (section Trigger counter).
 
 Memory BIST
 ===========

@@ -302,7 +302,9 @@ The register file in the core domain holds the lateness of each delayed class,
 the layer offsets and thresholds of each class, the hot-strip masks, the
 parity and BIST-compare injection bits, three error counters and the BIST
 status. Its map is given in the Interface Specification (section APB register
-map).
+map). Release 1.1 adds a fourth counter, ``TRIGGER_COUNT``, which counts the
+slots sent with a valid best primitive. The change is an ECO on the routed
+top of release 1.0, and the slice does not change.
 
 The APB slave in the ``pclk`` domain passes every access to the core through a
 four-phase request and acknowledge handshake with two-flop synchronizers.
