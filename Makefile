@@ -268,6 +268,10 @@ clean-slice:
 
 TOP_WORK    := $(BUILD)/clct_top
 TOP_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/clct_top/base
+# The routed top that the views and the own checks read, and its sign-off
+# configuration. make signoff points them at the ECO (ECO_VARS below).
+TOP_FINAL   ?= $(TOP_RESULTS)
+TOP_SIGNOFF ?= clct_top
 TOP_REPORTS := $(TOP_WORK)/reports/$(PLATFORM)/clct_top/base
 TOP_STAMPS  := $(TOP_WORK)/stamps
 # The top is laid out against the routed slice's views. CI, which places no
@@ -402,8 +406,9 @@ top-final: top-route
 # extraction of the top, since the slice's insertion is read at sign-off's
 # corner capacitance too
 .PHONY: check-top-clock
+TOP_CLOCK_REPORT ?= $(TOP_WORK)/clock_arrival.txt
 check-top-clock:
-	$(call TOP_CLOCK_ARRIVAL,$(TOP_RESULTS)/6_final.odb,$(BUILD)/signoff/clct_top/parasitics/%.spef,$(TOP_WORK)/clock_arrival.txt)
+	$(call TOP_CLOCK_ARRIVAL,$(TOP_FINAL)/6_final.odb,$(BUILD)/signoff/$(TOP_SIGNOFF)/parasitics/%.spef,$(TOP_CLOCK_REPORT))
 
 # Picture of the routed top
 TOP_LEFS := $(FLOW_HOME)/platforms/$(PLATFORM)/lef
@@ -415,41 +420,44 @@ $(TOP_WORK)/routed.png: $(TOP_RESULTS)/6_final.odb scripts/layout_image.py $(SLI
 	    $(TOP_LEFS)/sg13g2_stdcell.lef $(abspath $(SLICE_VIEWS))/clct_slice.lef
 
 # Hand-off views of the routed top, as for the slice
-TOP_VIEWS      := $(TOP_WORK)/views
+TOP_VIEWS      ?= $(TOP_WORK)/views
 TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,clct_top.lef clct_top.gds clct_top.v clct_top_supplies.v \
                       $(foreach corner,$(VIEW_CORNERS),clct_top_$(corner).lib clct_top_$(corner).spef) \
                       $(foreach mode,func mbist shift,clct_top_$(mode).sdc))
 top-views: top-final
 	$(MAKE) --no-print-directory $(TOP_VIEW_FILES)
 
-$(TOP_VIEWS)/clct_top.lef: $(TOP_RESULTS)/6_final.odb flow/common/views.tcl
+.PHONY: top-view-files
+top-view-files: $(TOP_VIEW_FILES)
+
+$(TOP_VIEWS)/clct_top.lef: $(TOP_FINAL)/6_final.odb flow/common/views.tcl
 	mkdir -p $(@D)
 	VIEW_DESIGN=$< VIEW_LEF=$@ $(OPENROAD) flow/common/views.tcl
 
-$(TOP_VIEWS)/clct_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/clct_top_%.spef flow/common/views.tcl \
+$(TOP_VIEWS)/clct_top_%.lib: $(TOP_FINAL)/6_final.odb $(TOP_VIEWS)/clct_top_%.spef flow/common/views.tcl \
                               constraints/clct_top/clct_top.sdc $(SLICE_VIEWS)/clct_slice_%.lib
 	mkdir -p $(@D)
 	VIEW_DESIGN=$< VIEW_CORNER=$* VIEW_LIB=$@ VIEW_LIBS="$(TOP_LAYOUT_LIBS_$*)" VIEW_SPEF=$(TOP_VIEWS)/clct_top_$*.spef \
 	    VIEW_SDC=constraints/clct_top/clct_top.sdc $(OPENROAD) flow/common/views.tcl
 
-$(TOP_VIEWS)/clct_top_%.spef: $(TOP_RESULTS)/6_final.spef
+$(TOP_VIEWS)/clct_top_%.spef: $(TOP_FINAL)/6_final.spef
 	mkdir -p $(@D)
 	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@
 	grep -q '^\*C_UNIT $(SPEF_SCALE_$*) PF' $@
 
-$(TOP_VIEWS)/clct_top.gds: $(TOP_RESULTS)/6_final.gds
+$(TOP_VIEWS)/clct_top.gds: $(TOP_FINAL)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_VIEWS)/clct_top.v: $(TOP_RESULTS)/6_final.odb scripts/flat_netlist.tcl
+$(TOP_VIEWS)/clct_top.v: $(TOP_FINAL)/6_final.odb scripts/flat_netlist.tcl
 	mkdir -p $(@D)
 	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD) scripts/flat_netlist.tcl
 
-$(TOP_VIEWS)/clct_top_supplies.v: $(TOP_RESULTS)/6_final.odb flow/common/views.tcl
+$(TOP_VIEWS)/clct_top_supplies.v: $(TOP_FINAL)/6_final.odb flow/common/views.tcl
 	mkdir -p $(@D)
 	VIEW_DESIGN=$< VIEW_VERILOG_SUPPLIES=$@ $(OPENROAD) flow/common/views.tcl
 
-$(TOP_VIEWS)/clct_top_%.sdc: $(TOP_RESULTS)/6_final.odb flow/common/views.tcl constraints/clct_top/clct_top.sdc \
+$(TOP_VIEWS)/clct_top_%.sdc: $(TOP_FINAL)/6_final.odb flow/common/views.tcl constraints/clct_top/clct_top.sdc \
                               $(SLICE_VIEWS)/clct_slice_slow.lib
 	mkdir -p $(@D)
 	VIEW_DESIGN=$< SIGNOFF_MODE=$* VIEW_LIBS="$(TOP_LAYOUT_LIBS_slow)" VIEW_SDC=constraints/clct_top/clct_top.sdc \
@@ -462,14 +470,14 @@ $(TOP_VIEWS)/clct_top_%.sdc: $(TOP_RESULTS)/6_final.odb flow/common/views.tcl co
 # ----------------------------------------------------------------------------
 
 # TopMetal2 wide-line spacing (TM2.bR) of the final GDS
-TM2_GDS  ?= $(TOP_RESULTS)/6_final.gds
+TM2_GDS  ?= $(TOP_FINAL)/6_final.gds
 TM2_CELL ?= clct_top
 check-tm2-spacing:
 	python3 scripts/check_tm2_spacing.py $(TM2_GDS) $(TM2_CELL)
 
 # Static IR drop of each rail, shared between the slice and the top sign-off runs
 IR_SLICE_REPORT ?= $(BUILD)/signoff/clct_slice/report.json
-IR_TOP_REPORT   ?= $(BUILD)/signoff/clct_top/report.json
+IR_TOP_REPORT   ?= $(BUILD)/signoff/$(TOP_SIGNOFF)/report.json
 IR_LEVEL_LIMIT  ?= 1.5
 IR_TOTAL_LIMIT  ?= 3.0
 check-ir-split:
@@ -484,7 +492,7 @@ check-antenna-strict:
 	status=0; \
 	python3 scripts/antenna_strict.py $(SLICE_ECO)/6_final.gds clct_slice $(BUILD)/antenna/clct_slice \
 	    --deck $(ANTENNA_DECK) || status=1; \
-	python3 scripts/antenna_strict.py $(TOP_RESULTS)/6_final.gds clct_top $(BUILD)/antenna/clct_top \
+	python3 scripts/antenna_strict.py $(TOP_FINAL)/6_final.gds clct_top $(BUILD)/antenna/clct_top \
 	    --deck $(ANTENNA_DECK) || status=1; \
 	exit $$status
 
@@ -492,10 +500,93 @@ check-antenna-strict:
 # the top's DRC run reads without the slice's via cells
 .PHONY: check-macro-edge-area
 check-macro-edge-area:
-	python3 scripts/macro_edge_area.py $(TOP_RESULTS)/6_final.gds clct_top clct_slice
+	python3 scripts/macro_edge_area.py $(TOP_FINAL)/6_final.gds clct_top clct_slice
 
 clean-top:
 	rm -rf $(TOP_WORK)
+
+# ============================================================================
+# Release 1.1 ECO
+# ============================================================================
+
+# The patches under eco/eco1 are applied to a copy of the RTL, testbench and
+# model. A file of the copy is replaced only when its content changes, so a
+# stage that reads it restarts only then.
+ECO_SRC     := $(BUILD)/eco1/src
+ECO_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+
+.PHONY: eco-src
+eco-src:
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC).new/
+	for patch in $(ECO_PATCHES); do \
+	    patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch || exit 1; \
+	done
+	cd $(ECO_SRC).new && find . -type f | while read file; do \
+	    cmp -s $$file $(ECO_SRC)/$$file || { mkdir -p $(ECO_SRC)/$$(dirname $$file); cp $$file $(ECO_SRC)/$$file; }; \
+	done
+	rm -rf $(ECO_SRC).new
+
+# The patched RTL through the top's own synthesis, the reference for
+# equivalence and the source of the ECO's new cells
+TOP_ECO     := $(TOP_WORK)/results/$(PLATFORM)/clct_top/eco1
+ECO_VERILOG := $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/common/*.sv)))
+
+.PHONY: top-eco-synth
+top-eco-synth: eco-src $(TOP_SLICE_VIEW_FILES)
+	$(TOP_ORFS) FLOW_VARIANT=eco1 VERILOG_FILES="$(ECO_VERILOG)" synth
+
+# The ECO opens release 1.0's routed top with its own extraction at sign-off's
+# corner capacitance. cones.py lists the new registers' cones from the
+# patched synthesis, and top_eco.tcl copies them in, joins the read leg,
+# places, clocks, stitches, repairs and routes the change. A change to the
+# ECO restarts here, from the routed top.
+$(TOP_ECO)/5_eco_in.odb: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.odb $@
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(@:.odb=.sdc)
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(TOP_RESULTS)/6_final.spef > $(@D)/eco_slow.spef
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(TOP_RESULTS)/6_final.spef > $(@D)/eco_fast.spef
+	grep -q '^\*C_UNIT 1.12 PF' $(@D)/eco_slow.spef
+	grep -q '^\*C_UNIT 0.88 PF' $(@D)/eco_fast.spef
+
+$(TOP_ECO)/cones.tcl: $(TOP_ECO)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v eco/eco1/cones.py
+	python3 eco/eco1/cones.py $(TOP_ECO)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v \
+	    $(PLATFORM_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib $@
+
+$(TOP_ECO)/6_final.odb: $(TOP_ECO)/5_eco_in.odb $(TOP_ECO)/cones.tcl eco/eco1/top_eco.tcl
+	rm -f $(TOP_ECO)/6_1_fill.odb
+	$(TOP_LAYOUT_ORFS) FLOW_VARIANT=eco1 RUN_SCRIPT=$(CURDIR)/eco/eco1/top_eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	    COMMON_FLOW=$(CURDIR)/flow/common ECO_CONES=$(TOP_ECO)/cones.tcl \
+	    ECO_SPEF_SLOW=$(TOP_ECO)/eco_slow.spef ECO_SPEF_FAST=$(TOP_ECO)/eco_fast.spef run
+	test -f $(TOP_ECO)/6_1_fill.odb
+	$(TOP_LAYOUT_ORFS) FLOW_VARIANT=eco1 do-6_report
+
+$(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb
+	$(TOP_LAYOUT_ORFS) FLOW_VARIANT=eco1 do-gds
+
+.PHONY: top-eco top-eco-views
+top-eco: top-eco-synth
+	$(MAKE) --no-print-directory $(TOP_ECO)/6_final.gds $(TOP_WORK)/routed_eco1.png
+
+# Picture of the ECO'd top with the added cells marked
+$(TOP_WORK)/routed_eco1.png: $(TOP_ECO)/6_final.odb scripts/layout_image.py $(SLICE_VIEWS)/clct_slice.lef
+	$(OPENROAD) <(printf 'read_db %s\nwrite_def %s\n' $< $(@:.png=.def))
+	python3 scripts/layout_image.py --mark $(TOP_ECO)/eco1_cells.txt $(@:.png=.def) $@ $(TOP_LEFS)/sg13g2_tech.lef \
+	    $(TOP_LEFS)/sg13g2_stdcell.lef $(abspath $(SLICE_VIEWS))/clct_slice.lef
+
+# The views and own checks of the ECO'd top are those of release 1.0, made
+# with these settings, and its views stand in build/clct_top/views_eco1.
+TOP_ECO_VIEWS := $(TOP_WORK)/views_eco1
+ECO_SIM_RTL   := $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) \
+                     $(sort $(wildcard rtl/top/*.sv)))
+ECO_VARS       = TOP_FINAL=$(TOP_ECO) TOP_VIEWS=$(TOP_ECO_VIEWS) TOP_SIGNOFF=clct_top_eco1 \
+                 TOP_PLACED=$(TOP_ECO)/6_final.odb TOP_CLOCK_REPORT=$(TOP_WORK)/clock_arrival_eco1.txt \
+                 SIM_RTL="$(ECO_SIM_RTL)"
+
+top-eco-views: top-eco
+	$(MAKE) --no-print-directory top-view-files $(ECO_VARS)
 
 # ============================================================================
 # Checks
@@ -536,8 +627,9 @@ check-slice-floorplan:
 	LEVEL=clct_slice START_DB=$(SLICE_RESULTS)/2_floorplan.odb PLACED_DB=$(SLICE_RESULTS)/3_place.odb \
 	    FLOW_CONFIG=flow/clct_slice/config.mk $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(SLICE_WORK)/check_floorplan.txt
 
+TOP_PLACED ?= $(TOP_RESULTS)/3_place.odb
 check-top-floorplan:
-	LEVEL=clct_top START_DB=$(TOP_RESULTS)/2_floorplan.odb PLACED_DB=$(TOP_RESULTS)/3_place.odb \
+	LEVEL=clct_top START_DB=$(TOP_RESULTS)/2_floorplan.odb PLACED_DB=$(TOP_PLACED) \
 	    FLOW_CONFIG=flow/clct_top/config.mk $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TOP_WORK)/check_floorplan.txt
 
 # The slice through global placement, as CI runs it
@@ -548,23 +640,28 @@ ci-place: slice-place
 # Continuous integration
 # ============================================================================
 
-# Lock, RTL bench, mutants and, since RTL freeze, coverage of each level, the
-# slice through placement with its own checks, and each level's constraints
-# held to the limits early
+# Lock, RTL bench, mutants and, since RTL freeze, coverage of each level and
+# of the ECO's patched top, the slice through placement with its own checks,
+# and the constraints of each level and of the patched top held to the
+# limits early
 CI_OUT := $(BUILD)/ci
 SIGNOFF_CI := signoff run -j $(NUM_CORES)
 
 ci: ci-function ci-place ci-early
 
-ci-function: check-harness
+ci-function: check-harness eco-src
 	$(SIGNOFF_CI) signoff/clct_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/clct_top
 	$(SIGNOFF_CI) signoff/clct_slice.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/clct_slice
+	$(SIGNOFF_CI) signoff/clct_top_eco1.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/clct_top_eco1
 
 ci-early: ci-place
 	$(MAKE) --no-print-directory top-synth TOP_SLICE_VIEWS=$(SLICE_PLACED_VIEWS)
 	$(SIGNOFF_CI) signoff/clct_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out $(CI_OUT)/clct_slice.early
 	$(SIGNOFF_CI) signoff/clct_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D slice_views=$(SLICE_PLACED_VIEWS) \
 	    --out $(CI_OUT)/clct_top.early
+	$(MAKE) --no-print-directory top-eco-synth TOP_SLICE_VIEWS=$(SLICE_PLACED_VIEWS)
+	$(SIGNOFF_CI) signoff/clct_top_eco1.toml --early $(TOP_ECO)/1_2_yosys.v -D slice_views=$(SLICE_PLACED_VIEWS) \
+	    --out $(CI_OUT)/clct_top_eco1.early
 
 # The slice's bench harness against the top's RTL that it mirrors
 .PHONY: check-harness
@@ -597,8 +694,8 @@ OWN_CHECKS      := check-slice-floorplan check-macro-slack scan-shift-slice four
                    scan-shift-top bist-netlist flat-timing check-tm2-spacing check-ir-split check-antenna-strict \
                    check-macro-edge-area
 
-.PHONY: views signoff signoff-slice signoff-top own-checks handoff
-views: slice-views top-views
+.PHONY: views signoff signoff-slice signoff-top signoff-top-eco1 own-checks handoff
+views: slice-views top-views top-eco-views
 
 signoff-slice: $(SLICE_VIEW_FILES)
 	mkdir -p $(SIGNOFF_STATUS)
@@ -612,20 +709,30 @@ signoff-top: top-views
 	    echo $$? > $(SIGNOFF_STATUS)/clct_top
 	tail -n 3 $(SIGNOFF_STATUS)/clct_top.log
 
+signoff-top-eco1: top-eco-views
+	mkdir -p $(SIGNOFF_STATUS)
+	$(SIGNOFF_RUN) signoff/clct_top_eco1.toml > $(SIGNOFF_STATUS)/clct_top_eco1.log 2>&1; \
+	    echo $$? > $(SIGNOFF_STATUS)/clct_top_eco1
+	tail -n 3 $(SIGNOFF_STATUS)/clct_top_eco1.log
+
+# Release 1.0's top is signed off while the ECO is made on it, and the own
+# checks then read the delivered top, which is the ECO'd one. The slice
+# clock alignment of release 1.0's top is measured as well, for comparison.
 signoff: slice-views
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory signoff-slice & \
-	$(MAKE) --no-print-directory top-views; \
-	top_views=$$?; \
-	wait $$!; \
-	[ $$top_views -eq 0 ]
-	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory signoff-slice & slice=$$!; \
+	$(MAKE) --no-print-directory top-views || { wait $$slice; exit 1; }; \
+	$(MAKE) --no-print-directory signoff-top & top=$$!; \
+	$(MAKE) --no-print-directory signoff-top-eco1; \
+	wait $$slice; \
+	wait $$top
 	status=0; \
-	for level in clct_slice clct_top; do \
+	for level in clct_slice clct_top clct_top_eco1; do \
 	    [ "$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null)" = 0 ] || { echo "FAIL signoff $$level"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory check-top-clock || { echo "FAIL check-top-clock (release 1.0)"; status=1; }; \
+	$(MAKE) --no-print-directory own-checks $(ECO_VARS) || status=1; \
 	exit $$status
 
 # The project's own checks on the built levels and sign-off's extraction, as
@@ -652,9 +759,11 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_FILES = \
 	$(foreach file,$(filter-out %.spef,$(SLICE_VIEW_FILES)),clct_slice/$(notdir $(file))=$(file)) \
 	$(foreach file,$(filter-out %.spef,$(TOP_VIEW_FILES)),clct_top/$(notdir $(file))=$(file)) \
-	$(foreach level,clct_slice clct_top,$(foreach corner,slow typ fast, \
-	    $(level)/$(level)_$(corner).spef=$(BUILD)/signoff/$(level)/parasitics/$(FLAT_CORNER_$(corner)).spef)) \
-	$(foreach level,clct_slice clct_top,$(level)/signoff_report.json=$(BUILD)/signoff/$(level)/report.json) \
+	$(foreach corner,slow typ fast, \
+	    clct_slice/clct_slice_$(corner).spef=$(BUILD)/signoff/clct_slice/parasitics/$(FLAT_CORNER_$(corner)).spef \
+	    clct_top/clct_top_$(corner).spef=$(BUILD)/signoff/$(TOP_SIGNOFF)/parasitics/$(FLAT_CORNER_$(corner)).spef) \
+	clct_slice/signoff_report.json=$(BUILD)/signoff/clct_slice/report.json \
+	clct_top/signoff_report.json=$(BUILD)/signoff/$(TOP_SIGNOFF)/report.json \
 	$(foreach file,summary.txt clock_arrival.txt port_groups.txt \
 	    $(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,$(mode)_$(corner).rpt)), \
 	    flat_timing/$(file)=$(FLAT_DIR)/$(file)) \
@@ -663,5 +772,13 @@ HANDOFF_FILES = \
 	simulation/scan_shift_top.log=$(SIM_CHECKS)/scan_top/scan.log \
 	simulation/four_state.log=$(SIM_CHECKS)/four_state/four_state.log
 
+# Release 1.1 by default, with the ECO'd top; handoff-1.0 gathers release 1.0
+.PHONY: handoff-files handoff-1.0
 handoff:
+	$(MAKE) --no-print-directory handoff-files $(ECO_VARS)
+
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff-files
+
+handoff-files:
 	python3 scripts/handoff.py $(HANDOFF) --run $(RUN) $(HANDOFF_FILES)

@@ -16,7 +16,7 @@ IVERILOG := iverilog -g2012 -DFUNCTIONAL
 
 # Netlists under test
 SIM_SLICE_NETLIST     ?= $(BUILD)/clct_slice/results/ihp-sg13g2/clct_slice/eco/6_final.v
-SIM_TOP_NETLIST       ?= $(BUILD)/clct_top/results/ihp-sg13g2/clct_top/base/6_final.v
+SIM_TOP_NETLIST       ?= $(TOP_FINAL)/6_final.v
 SIM_TOP_SLICE_NETLIST ?= $(BUILD)/clct_slice/views/clct_slice.v
 
 # Limits and extra plusargs

@@ -39,7 +39,7 @@ check-macro-slack: $(BANK_LIBS)
 FLAT_DESIGN            ?= clct_top
 FLAT_SDC               ?= constraints/clct_top/clct_top.sdc
 FLAT_TOP_NETLIST       ?= $(TOP_VIEWS)/clct_top.v
-FLAT_TOP_SPEF          ?= $(BUILD)/signoff/clct_top/parasitics/%.spef
+FLAT_TOP_SPEF          ?= $(BUILD)/signoff/$(TOP_SIGNOFF)/parasitics/%.spef
 FLAT_SLICE_NETLIST     ?= $(SLICE_VIEWS)/clct_slice.v
 FLAT_SLICE_SPEF        ?= $(BUILD)/signoff/clct_slice/parasitics/%.spef
 FLAT_INSTANCES         ?= u_slice0 u_slice1 u_slice2 u_slice3

@@ -24,6 +24,9 @@ TEXT_PX       = 13
 EDGE_LABEL_PX = 35
 SIDE_LABEL_PX = 12
 
+# Half size of the square that stands for a marked cell
+MARK_PX = 2
+
 # Hershey sans serif, and its advance a character in text heights
 TEXT_FONT    = 2
 TEXT_ADVANCE = 0.82
@@ -41,6 +44,7 @@ LAYERS = {
     "pin_output": ("#d2691e", None),
     "pin_inout":  ("#7a3e9d", None),
     "pin_clock":  ("#d01c1c", None),
+    "marked":     ("#c2185b", None),
     "scale":      ("#303030", None),
     "block_text": ("#dae6f5", None),
     "bank_text":  ("#aac0dd", None),
@@ -174,8 +178,14 @@ def pin_runs(pins, along, shortest):
 # ============================================================================
 
 def main():
-    def_file, png = sys.argv[1], sys.argv[2]
-    macros = read_macros(sys.argv[3:])
+    arguments = sys.argv[1:]
+    marked = set()
+    # --mark FILE names cells, one a line, to be drawn in a colour of their own
+    if arguments[0] == "--mark":
+        marked = {line.strip() for line in open(arguments[1]) if line.strip()}
+        arguments = arguments[2:]
+    def_file, png = arguments[0], arguments[1]
+    macros = read_macros(arguments[2:])
     die, components, pins = read_def(def_file)
     die_box = db.DBox(*die)
 
@@ -227,6 +237,8 @@ def main():
             add_box(layer, box)
             add_text(f"{layer}_text", block_label(name), box.center().x, box.center().y, BLOCK_TEXT_PX)
         elif macro["class"].startswith("CORE") and "SPACER" not in macro["class"]:
+            if name.replace("\\", "") in marked:
+                add_box("marked", box.enlarged(MARK_PX * scale, MARK_PX * scale))
             column = min(columns - 1, int((box.center().x - die_box.left) / bin_um))
             row = min(rows - 1, int((box.center().y - die_box.bottom) / bin_um))
             cell_area[row][column] += box.area()
@@ -299,7 +311,8 @@ def main():
     bar_width = bar + swatch + text_width(bar_text)
     legend_rows = [[]]
     used = 0.0
-    for layer, text in LEGEND:
+    legend = LEGEND + ((("marked", "ECO cells"),) if marked else ())
+    for layer, text in legend:
         width = 2.5 * swatch + text_width(text)
         if legend_rows[-1] and used + width > die_box.width():
             legend_rows.append([])
