@@ -578,11 +578,15 @@ $(TOP_WORK)/routed_eco1.png: $(TOP_ECO)/6_final.odb scripts/layout_image.py $(SL
 
 # The views and own checks of the ECO'd top are those of release 1.0, made
 # with these settings, and its views stand in build/clct_top/views_eco1.
+# check-top-floorplan reads the floorplan and placement of release 1.0,
+# which the ECO keeps (sign-off's frozen check), since it traces chains in a
+# placed database only. The ECO'd chains are traced and shifted by
+# scan-shift-top on the ECO'd netlist.
 TOP_ECO_VIEWS := $(TOP_WORK)/views_eco1
 ECO_SIM_RTL   := $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) \
                      $(sort $(wildcard rtl/top/*.sv)))
 ECO_VARS       = TOP_FINAL=$(TOP_ECO) TOP_VIEWS=$(TOP_ECO_VIEWS) TOP_SIGNOFF=clct_top_eco1 \
-                 TOP_PLACED=$(TOP_ECO)/6_final.odb TOP_CLOCK_REPORT=$(TOP_WORK)/clock_arrival_eco1.txt \
+                 TOP_CLOCK_REPORT=$(TOP_WORK)/clock_arrival_eco1.txt \
                  SIM_RTL="$(ECO_SIM_RTL)"
 
 top-eco-views: top-eco
@@ -627,9 +631,8 @@ check-slice-floorplan:
 	LEVEL=clct_slice START_DB=$(SLICE_RESULTS)/2_floorplan.odb PLACED_DB=$(SLICE_RESULTS)/3_place.odb \
 	    FLOW_CONFIG=flow/clct_slice/config.mk $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(SLICE_WORK)/check_floorplan.txt
 
-TOP_PLACED ?= $(TOP_RESULTS)/3_place.odb
 check-top-floorplan:
-	LEVEL=clct_top START_DB=$(TOP_RESULTS)/2_floorplan.odb PLACED_DB=$(TOP_PLACED) \
+	LEVEL=clct_top START_DB=$(TOP_RESULTS)/2_floorplan.odb PLACED_DB=$(TOP_RESULTS)/3_place.odb \
 	    FLOW_CONFIG=flow/clct_top/config.mk $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TOP_WORK)/check_floorplan.txt
 
 # The slice through global placement, as CI runs it
