@@ -718,17 +718,20 @@ signoff-top-eco1: top-eco-views
 	    echo $$? > $(SIGNOFF_STATUS)/clct_top_eco1
 	tail -n 3 $(SIGNOFF_STATUS)/clct_top_eco1.log
 
-# Release 1.0's top is signed off while the ECO is made on it, and the own
-# checks then read the delivered top, which is the ECO'd one. The slice
-# clock alignment of release 1.0's top is measured as well, for comparison.
+# Both tops are built while the slice is signed off, and are signed off side
+# by side once it has passed, since their lvs and levels checks read the
+# slice's report. The own checks then read the delivered top, which is the
+# ECO'd one. The slice clock alignment of release 1.0's top is measured as
+# well, for comparison.
 signoff: slice-views
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory signoff-slice & slice=$$!; \
-	$(MAKE) --no-print-directory top-views || { wait $$slice; exit 1; }; \
+	$(MAKE) --no-print-directory top-views && $(MAKE) --no-print-directory top-eco-views; built=$$?; \
+	wait $$slice; \
+	[ $$built -eq 0 ]
 	$(MAKE) --no-print-directory signoff-top & top=$$!; \
 	$(MAKE) --no-print-directory signoff-top-eco1; \
-	wait $$slice; \
 	wait $$top
 	status=0; \
 	for level in clct_slice clct_top clct_top_eco1; do \

@@ -702,6 +702,48 @@ stops the hand-off.
      - ``make four-state``
      - ``simulation/four_state.log``
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's routed top with the ECO that adds
+``TRIGGER_COUNT`` (``runs/eco1.rst``), and its slice is release 1.0's.
+``make top-eco-views`` writes the ECO'd top's views to
+``build/clct_top/views_eco1/``, and ``make handoff`` gathers them with the
+slice's (``make handoff-1.0`` gathers release 1.0). The table below states
+which of the top's views the ECO changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Top view
+     - In 1.1
+     - Reason
+   * - GDS
+     - changed
+     - 166 cells added in free sites of the band and 366 nets routed again
+   * - Netlists for timing and for LVS
+     - changed
+     - the same cells, and the pins they join
+   * - Liberty, each corner
+     - changed
+     - the arcs through the changed nets and the cell area
+   * - SPEF, each corner
+     - changed
+     - the nets routed again
+   * - LEF
+     - unchanged
+     - equal byte for byte; pins, pin order, outline and straps are kept
+       (sign-off ``frozen`` checks ports, pins, pin order and outline)
+   * - SDC of each mode
+     - unchanged
+     - equal byte for byte; no port, clock or mode is added
+
+The ECO's figures from signoff_run5 are listed below against release 1.0,
+each from a sign-off run or own check of that build.
+
+ECO_FIGURES_TABLE
+
 What reads each view
 --------------------
 

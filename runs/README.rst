@@ -228,6 +228,73 @@ estimate until extraction.
      - 0 (router), kit deck clean with the extra rules in 1,043 s
      - 6,829
      - die 4,026.24 x 2,029.86 um; signing run of release 1.0
+   * - eco1 trial5
+     - clct_top_eco1
+     - not committed, one register stage
+     - ECO routed, whole sign-off run
+     - -1.844
+     - -27.32
+     - met
+     - 0
+     - 0 (router)
+     - 6,829 + 177 added
+     - event crossing and counter in one cycle (runs/eco1.rst)
+   * - eco1 trial6
+     - clct_top_eco1
+     - not committed, second event register
+     - ECO routed, whole sign-off run stopped after its timing checks
+     - -1.051
+     - -13.71
+     - -0.021 at fast
+     - 0
+     - 0 (router)
+     - 6,829 + 166 added
+     - counter carry chain without setup repair
+   * - eco1 trial8
+     - clct_top_eco1
+     - not committed, setup repair margin 0.3 ns
+     - ECO routed, whole sign-off run stopped after its timing checks
+     - -0.542
+     - -3.164
+     - +0.021 at fast
+     - 0
+     - 0 (router)
+     - 6,829 + 165 added
+     - read leg and taps placed away from their registers; clock slew 402 ps
+   * - eco1 trial9
+     - clct_top_eco1
+     - not committed, cells at their registers
+     - ECO routed, timing checks
+     - -0.335
+     - -2.188
+     - +0.021 at fast
+     - 0
+     - 0 (router)
+     - 6,829 + 166 added
+     - estimate lighter than extraction in repair
+   * - eco1 trial10
+     - clct_top_eco1
+     - 9548e49
+     - ECO routed, whole sign-off run (all pass but record), own checks
+     - +0.109
+     - 0.000
+     - +0.021 at fast; flat +0.064
+     - 0
+     - 0 (router), kit deck clean with the extra rules in 1,072 s
+     - 6,829 + 166 added
+     - goals of clct_top_eco1 set from it
+   * - signoff_run4
+     - all
+     - 9548e49
+     - stopped in the slice's layout after 24 minutes
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - the trial of the own checks showed check-top-floorplan failing on the routed ECO database; fixed in f20b204
+RUN5_ROWS
 
 2 Sizing
 ========

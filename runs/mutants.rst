@@ -399,3 +399,32 @@ The slice port assertions leave out the rules below.
 The harness repeats the wiring of ``clct_top`` and is not checked against it
 by any tool. A later change of ``rtl/top/clct_top.sv`` must be made in the
 harness too.
+
+Release 1.1 patched top
+=======================
+
+The configuration ``clct_top_eco1`` draws its mutants from the patched RTL
+of release 1.1 (``make eco-src``) and runs them against the patched bench,
+with ``test=trigger`` added. In the run of ``--only
+lock,design,bench,mutants,coverage`` on the patches of ``eco/eco1`` it
+caught 29 of 30 mutants of all kinds and 18 of 20 of the control kind,
+against bars of 85% and 70%, and coverage was 100% of lines (669) and
+branches (275). The one mutant that the draw put in the new logic
+(``trigger_event`` stuck at 0) was caught.
+
+The survivors are the three of the top's own draw, which the patch does not
+touch: ``win_phase`` never reset (``clct_top_window.sv`` line 42),
+``test_mode`` stuck at 1 in the bank reset multiplexer (``clct_slice.sv``
+line 73) and ``state == IDLE`` stuck at 1 (``clct_top_apb.sv`` line 75).
+They are argued in section Remaining survivors.
+
+Hand-made mutants of the new logic were also run against ``test=trigger``
+in a scratch build of the first form of the patch, before the second event
+register was added: an event register that resets to 1, a clear at the
+wrong address, a read-value bit stuck at 1, the event as an OR of its two
+inputs, and no saturation. Each was caught. A clear that drops its own
+cycle's step survives on this counter, since a clear never meets an
+increment of ``TRIGGER_COUNT`` (Interface Specification, section Trigger
+counter), and the same change is caught through the other three counters,
+which share the module. The hand-made mutants were not run again on the
+second form.

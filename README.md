@@ -19,46 +19,48 @@ The routed top of the signing run signoff_run3. The slice picture
 (`doc/images/clct_slice_routed.png`) shows its four banks, the channels
 between them and the core region.
 
-**Status.** The design is signed off. The signing run signoff_run3 is one
-call of `make signoff` at commit b065d87, from a fresh clone with an empty
-`build/`, which ended with exit status 0 after 1 hour 51 minutes
-(`runs/signoff_run3.rst`). In it the whole sign-off runs of both levels end
-in SIGNOFF PASS, the slice with 29 checks and the top with 30, whose DRC
-reads the kit's main and extra rules and found no marker, and every own
-check passes. Both release runs on that build end in SIGNOFF PASS.
+**Status.** Release 1.1 adds the register `TRIGGER_COUNT` as a functional
+ECO on the routed top of release 1.0 (section Release 1.1). The signing run
+signoff_run5 is one call of `make signoff` at commit f20b204, from a fresh
+clone with an empty `build/`, which rebuilds the slice, release 1.0's top
+and the ECO'd top (`runs/signoff_run5.rst`). RUN5_STATUS
 `signoff/pending` is empty.
 
 ## Targets and results
 
-The table below compares the specification's targets with the signing run
-signoff_run3, built by `make signoff` at commit b065d87 (`runs/signoff_run3.rst`).
-The RTL figures come from the bench (sign-off checks `bench` and `gatesim`),
-the layout figures from the sign-off runs and the project's own checks of
-that run. All layout figures rest on the kit's SRAM timing views.
+The table below compares the specification's targets with the delivered
+top of release 1.1 in the signing run signoff_run5, built by `make signoff`
+at commit f20b204 (`runs/signoff_run5.rst`). The RTL figures come from the
+bench of the patched design (sign-off checks `bench` and `gatesim` of
+`clct_top_eco1`), the layout figures from the sign-off runs and the
+project's own checks of that run. Release 1.0's figures are in
+`runs/release-1.0.rst`. All layout figures rest on the kit's SRAM timing
+views.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, setup, every mode | 8.3166 ns, WNS >= 0 | slice +0.219 ns, top +0.111 ns (sign-off, extracted); flat +0.111 ns | sign-off runs, `make flat-timing` |
-| Hold, every corner and mode | >= 0 | slice +0.132 ns, top +0.021 ns (sign-off); flat +0.061 ns at fast | sign-off runs, `make flat-timing` |
+| Core clock, slow corner, setup, every mode | 8.3166 ns, WNS >= 0 | slice +0.219 ns, top +0.109 ns (sign-off, extracted); flat +0.109 ns | sign-off runs, `make flat-timing` |
+| Hold, every corner and mode | >= 0 | slice +0.132 ns, top +0.021 ns (sign-off); flat +0.064 ns at fast | sign-off runs, `make flat-timing` |
 | Throughput | 3 cycles an evaluation | 3.000 | bench `test=workload` |
 | Prompt latency | 18 cycles | 15 (depth 2) | bench `test=workload` |
 | Memory BIST, March C- on 16 banks | 6,000 cycles | 5,134 on RTL and on the routed netlists | bench `test=mbist`, `make bist-netlist` |
 | Slice cells at first synthesis | about 17,000 | 17,546 (`NUM_TEMPLATES` = 3) | slice synthesis |
-| Top's own cells | about 11,000 | 6,829 | top synthesis |
+| Top's own cells | about 11,000 | 6,829 in release 1.0, 7,391 with the patch (the ECO adds 166 cells to the layout) | top synthesis, sign-off `size` |
 | Slice starting utilization | 54% | 53.3% | `make check-slice-floorplan` |
 | Channels between slices | 40 um at most | 29.76 to 30.24 um | `make check-top-floorplan` |
 | Outline (goal) | slice 1,731,000 um2, top 8,190,000 um2 | 1,726,532 and 8,172,704 um2 | sign-off `goals` |
-| Scan chain length | 1,100 flops | 604 (slice), 763 (top `clk`), 87 (`pclk`); every chain shifted on the routed netlists | `make scan-shift-slice`, `make scan-shift-top` |
+| Scan chain length | 1,100 flops | 604 (slice), 781 (top `clk`, chain 17 with the ECO's 18 flops), 87 (`pclk`); every chain shifted on the routed netlists | `make scan-shift-slice`, `make scan-shift-top` |
 | Bank clock advance | >= 0.85 ns slow, >= 0.35 ns fast | 1.050 ns slow, 0.453 ns fast | `make check-slice-clock` |
-| Slice clock lead at the top | within 0.125 ns of the insertion | +0.004 to +0.080 ns slow, -0.095 to -0.040 ns fast | `make check-top-clock` |
+| Slice clock lead at the top | within 0.125 ns of the insertion | +0.006 to +0.081 ns slow, -0.095 to -0.040 ns fast | `make check-top-clock` |
 | Functional macro path slack | 0.4 ns | 1.776 ns (bank 2 read data) | `make check-macro-slack` |
-| Static IR drop | 3% a rail, 1.5% a level | slice 0.099% VDD and 0.102% VSS, top 0.291% and 0.222% | `make check-ir-split` |
+| Static IR drop | 3% a rail, 1.5% a level | slice 0.099% VDD and 0.102% VSS, top 0.291% and 0.223% | `make check-ir-split` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no TopMetal2 line is wider than 5 um | `make check-tm2-spacing` |
 | Antennas, kit deck without the diode exemption | ratio 200 (220 may stand) | no marker at either level | `make check-antenna-strict` |
-| Coverage of lines and branches | 90% | 100% and 100% at both levels | sign-off `coverage` |
-| Mutants caught | 85% all, 70% control | slice 30 of 30 and 18 of 20, top 29 of 30 and 18 of 20 | sign-off `mutants` |
+| Coverage of lines and branches | 90% | 100% and 100% at both levels and on the patched top | sign-off `coverage` |
+| Mutants caught | 85% all, 70% control | slice 30 of 30 and 18 of 20, patched top 29 of 30 and 18 of 20 | sign-off `mutants` |
 | No control output unknown after reset | none | none in the four-state run | `make four-state` |
-| Power at the workload | none | 62.5 mW a slice, 270.4 mW in all | sign-off `power` |
+| Power at the workload | none | 62.5 mW a slice, 270.8 mW in all | sign-off `power` |
+| ECO changes (goal) | cells removed and moved 0, added 200 and nets rerouted 450 at most | 166 added, 366 nets rerouted, none removed, moved or resized | sign-off `frozen`, `goals` of `clct_top_eco1` |
 
 ## RTL freeze
 
@@ -97,26 +99,46 @@ and models are read from the kit in place.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage of both levels, the slice bench harness against the top's RTL, the slice through placement with the floorplan and constraint checks, and early sign-off of both levels, the top's against the placed slice's timing views |
+| `make ci` | the test command: lock, design, bench, mutants and coverage of both levels and of the patched top `clct_top_eco1`, the slice bench harness against the top's RTL, the slice through placement with the floorplan and constraint checks, and early sign-off of both levels and of the patched top, the top's against the placed slice's timing views |
 | `make slice-place` | synthesis, floorplan, grid and placement of the slice |
 | `make slice-eco`, `make slice-views` | the routed and repaired slice, and its hand-off views |
 | `make top-place`, `make top-final`, `make top-views` | the top placed and routed against the routed slice's views, and its hand-off views |
-| `make views` | the hand-off views of both levels: GDS, LEF, Liberty of each corner (one corner a session), netlists with and without supply pins, SPEF of each corner and the SDC of each mode |
-| `make signoff` | every level rebuilt to GDS, `signoff run --record` on each, then the project's own checks |
-| `make handoff RUN=NAME` | the views, sign-off's parasitics, flat timing and the simulation results in `build/handoff` with a manifest |
+| `make eco-src`, `make top-eco`, `make top-eco-views` | the patched RTL, testbench and model in `build/eco1/src`, the ECO on release 1.0's routed top, and the ECO'd top's views in `build/clct_top/views_eco1` |
+| `make views` | the hand-off views of both levels and of the ECO'd top: GDS, LEF, Liberty of each corner (one corner a session), netlists with and without supply pins, SPEF of each corner and the SDC of each mode |
+| `make signoff` | the slice, release 1.0's top and the ECO'd top rebuilt to GDS, `signoff run --record` on `clct_slice`, `clct_top` and `clct_top_eco1`, then the project's own checks on the slice and the ECO'd top |
+| `make handoff RUN=NAME` | release 1.1: the slice's and the ECO'd top's views, sign-off's parasitics, flat timing and the simulation results in `build/handoff` with a manifest; `make handoff-1.0` gathers release 1.0 |
 | `make check-slice-clock`, `check-top-clock`, `check-macro-slack`, `flat-timing` | bank clock advance, slice clock alignment at the top, functional bank path slack, flat timing across both levels in `func`, `mbist`, `shift` and scan capture, all on sign-off's extraction |
 | `make scan-shift-slice`, `scan-shift-top`, `four-state`, `bist-netlist` | scan shift through every chain, the four-state reset run, March C- on the routed netlists |
 | `make check-slice-floorplan`, `check-top-floorplan`, `check-tm2-spacing`, `check-ir-split` | floorplan, pin, scan and layer targets, TopMetal2 spacing and the IR-drop split |
 | `make check-antenna-strict`, `check-macro-edge-area` | the kit's antenna deck without its diode exemption on both GDS files, and the Metal3 minimum area along the slice edges in the complete top GDS |
 
 `.ci/run` calls `make ci`. The design is signed off only when a whole
-`signoff run` ends in SIGNOFF PASS at both levels and the own checks pass on
-the same build. `make signoff` took 1 hour 51 minutes on 8 threads in run
-signoff_run3, and `make own-checks` repeats its last step on a build. The
+`signoff run` ends in SIGNOFF PASS at every configuration and the own checks
+pass on the same build. `make signoff` took RUN5_TIME on 8 threads in run
+signoff_run5. `make own-checks` repeats the own checks on release 1.0's top,
+and `make signoff` runs them on the ECO'd top with the settings `ECO_VARS`
+of the Makefile. Release 1.0 is rebuilt by the same `make` from the same
+RTL, testbench, model, constraints and flow scripts, which release 1.1
+leaves unchanged. The
 south band's rows end every 236 um (`TOP_BAND_PIECE_UM`, 250 by default);
 with full rows (`TOP_BAND_PIECE_UM=0`) the top's latch-up deck alone took
 nearly four hours (`runs/top_drc.rst`). `build/` is the work folder of
 every target and is not committed.
+
+## Release 1.1
+
+Release 1.1 is release 1.0's routed top with the ECO of `make top-eco`
+(`runs/eco1.rst`), signed off in signoff_run5 (`runs/release-1.1.rst`). It
+adds `TRIGGER_COUNT` at 0x03C (Interface Specification, section Trigger
+counter) with 18 flops and 148 other cells in free sites of the band. No
+start cell is removed, moved or resized, and ports, pins, pin order and
+outline are those of release 1.0. The RTL, testbench and model changes are
+the patches in `eco/eco1`, the sign-off configuration is
+`signoff/clct_top_eco1.toml`, and its limits are the top's. Against
+release 1.0 the top's setup slack goes from +0.111 to +0.109 ns, its hold
+slack at fast stays at +0.021 ns, and the slice clock pins stay within
+0.095 ns of their lead. The netlists, Liberty views, SPEF and GDS of the top
+change; its LEF, pins and SDCs do not (`doc/integration.rst`). RUN5_RELEASE
 
 ## Release 1.0
 
