@@ -129,24 +129,24 @@ and changes each delay stage between ``sg13g2_dlygate4sd1_1`` and
 worst error (``runs/signoff_run2.rst``). ``make check-top-clock`` then holds
 each slice clock pin to within 0.125 ns of that lead at both corners.
 
-The table below gives the figures of the signing run signoff_run3 in
-``func`` mode, on sign-off's extraction of the routed top (``make
-check-top-clock``). The lead is the top registers' mean arrival after each
+The table below gives the figures of the ECO'd top of release 1.1 in the
+signing run signoff_run6, in ``func`` mode, on sign-off's extraction of the
+routed top (``make check-top-clock``). The lead is the top registers' mean arrival after each
 slice clock pin.
 
 ======  ===========  ===============  ===============  ==============  ================
 Corner  Insertion    Slice clock      Top registers'   Lead (ns)       Lead less
         (ns)         pins (ns)        mean (ns)                        insertion (ns)
 ======  ===========  ===============  ===============  ==============  ================
-slow    1.647        0.999 to 1.074   2.726            1.651 to 1.727  +0.004 to +0.080
+slow    1.647        0.999 to 1.075   2.728            1.653 to 1.728  +0.006 to +0.081
 typ     1.077        not measured     not measured     not measured    not measured
 fast    0.768        0.468 to 0.524   1.197            0.673 to 0.728  -0.095 to -0.040
 ======  ===========  ===============  ===============  ==============  ================
 
 One delay line cannot match both corners, because the top's path from the
 slice pins to its registers shrinks more from slow to fast than the slice's
-tree does. In the flat run of signoff_run3 the top's registers arrive at
-2.726 ns mean against 2.644 to 2.719 ns for the four slices at slow, and at
+tree does. In the flat run of signoff_run6 the top's registers arrive at
+2.728 ns mean against 2.644 to 2.719 ns for the four slices at slow, and at
 1.197 ns against 1.243 to 1.298 ns at fast, so 0.05 to 0.10 ns before the
 slices there. An earlier insertion figure of 2.048 ns carried the slice SDC's
 driving cell on the clock port, which the top's trunk does not have, and put
@@ -238,6 +238,9 @@ with the wire across the boundary counted to the sending side, and the times
 count from the mean register clock arrival of the whole design. The receiving
 side includes the setup time and the setup uncertainty. ``test_mode`` and
 ``scan_en`` are held by case analysis in every mode and have no timed path.
+The table is that of release 1.0. In the flat run of the ECO'd top of
+signoff_run6 every entry lies within 0.025 ns of it, and the largest change
+is the hold slack of ``cand_*`` and ``stat_*``, 0.023 ns less at slow.
 
 .. list-table::
    :header-rows: 1
@@ -422,14 +425,14 @@ top's drop to a slice's straps and the slice's own drop add. Each level gets
 1.5%, which is the limit of its own sign-off run, and ``make check-ir-split``
 (scripts/ir_split.py) adds the two sign-off figures of each rail and holds
 them to both limits. The figures below are those of the signing run
-signoff_run3, each slice drawing its own sign-off power of 62.5 mW in the
-top's run.
+signoff_run6 with the ECO'd top, each slice drawing its own sign-off power of
+62.5 mW in the top's run.
 
 ======  =========  =======  =======  =========
 Rail    Slice (%)  Top (%)  Sum (%)  Limit (%)
 ======  =========  =======  =======  =========
 VDD     0.099      0.291    0.390    3.0
-VSS     0.102      0.222    0.324    3.0
+VSS     0.102      0.223    0.325    3.0
 ======  =========  =======  =======  =========
 
 The top's drop is counted from its TopMetal2 straps. The chip grid's drop to
@@ -446,8 +449,9 @@ than 1,000 flops, and no chain crosses a slice boundary.
 ``flow/common/scan_stitch.tcl`` builds the chains of each level after global
 placement. It takes the flops of each clock domain in rows of 40 um, west to
 east and back, and cuts them into equal chains. The chains are listed below
-with their lengths in the routed databases of the signing run signoff_run3,
-which the scan shift simulation measured again.
+with their lengths in the routed databases of release 1.1 in the signing run
+signoff_run6, which the scan shift simulation measured again. The ECO of
+release 1.1 put its 18 flops on chain 17 (``runs/eco1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -478,10 +482,15 @@ which the scan shift simulation measured again.
      - ``clk``
      - 604
      - ``u_slice3``
-   * - 16 to 18
-     - ``scan_in[16:18]``, ``scan_out[16:18]``
+   * - 16 and 18
+     - ``scan_in[16]``, ``scan_in[18]``, ``scan_out[16]``, ``scan_out[18]``
      - ``clk``
      - 763
+     - top band
+   * - 17
+     - ``scan_in[17]``, ``scan_out[17]``
+     - ``clk``
+     - 781
      - top band
    * - 19
      - ``scan_in[19]``, ``scan_out[19]``
@@ -489,7 +498,7 @@ which the scan shift simulation measured again.
      - 87
      - APB slave, west end of the band
 
-The chains hold 12,040 flops, 2,416 in each slice and 2,376 in the top. Chain
+The chains hold 12,058 flops, 2,416 in each slice and 2,394 in the top. Chain
 ``c`` of slice ``s`` runs from top pin ``scan_in[4s+c]`` through the slice's
 ``scan_in[c]`` and ``scan_out[c]`` to top pin ``scan_out[4s+c]``. Every scan
 input has a buffer at its port, and no chain ends on the first stage of a
@@ -508,12 +517,12 @@ The chains are shifted as follows:
 #. Change ``scan_in`` away from the rising edge and read ``scan_out`` before
    the next one. The shift simulation changes the inputs on the falling edge
    and reads the outputs on the next falling edge.
-#. Shift 763 cycles to load or unload every chain.
+#. Shift 781 cycles to load or unload every chain.
 
 ``make scan-shift-top`` and ``make scan-shift-slice`` trace each chain through
 the routed netlist, then shift a marker and a pseudo-random pattern of twice
 its length through every chain. Both pass on the netlists of the signing
-run signoff_run3 (``runs/excerpts/signoff_run3_scan_shift.txt``).
+run signoff_run6 (``runs/excerpts/signoff_run6_scan_shift.txt``).
 
 Capture
 -------
@@ -522,9 +531,9 @@ A capture cycle is one pulse of the scan clock with ``scan_en`` at 0 and
 ``test_mode`` still at 1, with ``rst_n`` and ``presetn`` held at 1. Flat
 timing times it as its own mode ``capture``: the constraints of ``shift``
 with ``scan_en`` held at 0, so that every functional path is timed at the
-scan clock's period. On the build of signoff_run3 it meets setup by 5.982 ns
-and hold by 0.194 ns at slow and 0.061 ns at fast
-(``runs/excerpts/signoff_run3_flat_timing.txt``). A capture at the
+scan clock's period. On the ECO'd top of signoff_run6 it meets setup by
+5.951 ns and hold by 0.194 ns at slow and 0.064 ns at fast
+(``runs/excerpts/signoff_run6_flat_timing.txt``). A capture at the
 functional period is not met: with ``test_mode`` at 1, ``rst_n`` reaches the
 register resets without its synchronizer and missed recovery by 0.120 ns at
 slow on the build of signoff_run1, so a capture at speed needs ``rst_n``
@@ -548,8 +557,8 @@ run as follows:
 #. Lower ``mbist_en``. This clears ``mbist_done`` and ``mbist_fail``.
    ``BIST_FAIL_MAP`` keeps the result until the next entry.
 
-The test takes 5,134 cycles on the routed netlists of the signing run
-signoff_run3 (``make bist-netlist``) and on the RTL (bench test ``mbist`` in
+The test takes 5,134 cycles on the routed netlists of release 1.1 in the
+signing run signoff_run6 (``make bist-netlist``) and on the RTL (bench test ``mbist`` in
 its sign-off runs). The test overwrites the history that the delayed
 classes read, and no primitive is sent from the rise of ``mbist_en`` until the
 pipeline has drained after it falls. The delayed classes return once the
@@ -739,10 +748,28 @@ which of the top's views the ECO changes.
      - unchanged
      - equal byte for byte; no port, clock or mode is added
 
-The ECO's figures from signoff_run5 are listed below against release 1.0,
-each from a sign-off run or own check of that build.
+The ECO's figures from the signing run signoff_run6 are listed below against
+release 1.0, each from a sign-off run or own check.
 
-ECO_FIGURES_TABLE
+============================================  ===================  ===================
+Figure                                        Release 1.0          Release 1.1
+============================================  ===================  ===================
+Cells added, removed, moved, resized          none                 166, 0, 0, 0
+Nets routed again                             none                 366
+Top setup slack, slow (ns)                    +0.111               +0.109
+Top hold slack, fast (ns)                     +0.021               +0.021
+Flat setup slack, slow (ns)                   +0.111               +0.109
+Flat hold slack, fast (ns)                    +0.061               +0.064
+Slice clock lead less insertion, slow (ns)    +0.004 to +0.080     +0.006 to +0.081
+Slice clock lead less insertion, fast (ns)    -0.095 to -0.040     -0.095 to -0.040
+Longest ``clk`` chain of the top (flops)      763                  781
+Power at the workload (mW)                    270.4                270.8
+Top's static IR drop, VDD and VSS (%)         0.291 and 0.222      0.291 and 0.223
+============================================  ===================  ===================
+
+The release 1.0 column is the top's whole sign-off run of signoff_run6 and,
+for flat timing, the slice clock lead and the chains, the own checks of
+signoff_run3, whose top is the same layout (``runs/release-1.0.rst``).
 
 What reads each view
 --------------------
@@ -776,8 +803,9 @@ the chip. The table below lists what in the project reads each slice view.
      - no check
 
 Flat timing links the hand-off netlists of both levels and reads each
-level's sign-off extraction of the corner (``build/signoff/LEVEL/parasitics/``),
-which ``make handoff`` delivers as the SPEF of each level. Of the top's views,
+level's sign-off extraction of the corner (``build/signoff/LEVEL/parasitics/``,
+and ``build/signoff/clct_top_eco1/parasitics/`` for the ECO'd top), which
+``make handoff`` delivers as the SPEF of each level. Of the top's views,
 flat timing reads the netlist for timing. The top's sign-off run reads its
 routed database and GDS, and the top's scan and BIST simulations read the
 flow's own netlist of the top. No check reads the top's LEF, Liberty, netlist
@@ -786,8 +814,10 @@ for LVS or mode SDCs, nor the slice's netlist for LVS or mode SDCs.
 Known limits
 ============
 
-The block is signed off at both levels on the build of run signoff_run3,
-and ``signoff/pending`` is empty. The table below lists what the hand-off
+Release 1.1 is signed off on the build of run signoff_run6, at the slice,
+release 1.0's top and the ECO'd top, and ``signoff/pending`` is empty.
+Figures below that name signoff_run3 are those of release 1.0, whose slice
+release 1.1 keeps. The table below lists what the hand-off
 rests on and what has not been run, each with its reason.
 
 .. list-table::

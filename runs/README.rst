@@ -294,7 +294,28 @@ estimate until extraction.
      - not reached
      - not reached
      - the trial of the own checks showed check-top-floorplan failing on the routed ECO database; fixed in f20b204
-RUN5_ROWS
+   * - signoff_run5
+     - all
+     - f20b204
+     - make signoff: clct_slice and clct_top_eco1 SIGNOFF PASS, every own check passes; the top's run started before the slice's had ended and its lvs stopped
+     - +0.109 (ECO'd top)
+     - 0.000
+     - +0.021 at fast; flat +0.064
+     - 0
+     - 0 (router), ECO'd top clean with the extra rules in 1,142 s
+     - 6,829 + 166 added
+     - runs/signoff_run6.rst section 1
+   * - signoff_run6
+     - all
+     - 867b387
+     - make signoff in one call, exit 0; SIGNOFF PASS at clct_slice, clct_top and clct_top_eco1, every own check passes, release runs SIGNOFF PASS
+     - +0.109 (ECO'd top), +0.111 (release 1.0's top)
+     - 0.000
+     - +0.021 at fast; flat +0.064
+     - 0
+     - 0 (router), both tops clean with the extra rules (1,211 and 1,222 s)
+     - 6,829 + 166 added
+     - signing run of release 1.1
 
 2 Sizing
 ========

@@ -30,3 +30,19 @@ clct_top,setup_slack_ns,0.110934
 clct_top,synth_cells,7363
 clct_top,timed_endpoints,23295
 clct_top,wire_length_um,1.83418e+06
+clct_top_eco1,bench_cycles_per_evaluation,3
+clct_top_eco1,bench_mbist_cycles,5134
+clct_top_eco1,bench_prompt_latency_cycles,15
+clct_top_eco1,cell_area_um2,260169
+clct_top_eco1,core_area_um2,8.08088e+06
+clct_top_eco1,die_area_um2,8.1727e+06
+clct_top_eco1,excepted_endpoints,474
+clct_top_eco1,exceptions,12
+clct_top_eco1,hold_slack_ns,0.0212
+clct_top_eco1,max_delays_ns,28.3166
+clct_top_eco1,period_ns,8.3166
+clct_top_eco1,power_mw,270.767
+clct_top_eco1,setup_slack_ns,0.108885
+clct_top_eco1,synth_cells,7391
+clct_top_eco1,timed_endpoints,23457
+clct_top_eco1,wire_length_um,1.8597e+06

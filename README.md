@@ -13,24 +13,31 @@ trigger primitives. Four hardened slices (`clct_slice`) stand in a row along
 the north of the block and the top logic (`clct_top`) in a band along the
 south, with both wide interfaces on the south edge.
 
-![Routed top: four slices along the north with 30 um channels, the south band's cells as density, hit and primitive pins on the south edge, APB and test pins on the west edge](doc/images/clct_top_routed.png)
+![Routed top of release 1.1: four slices along the north with 30 um channels, the south band's cells as density with the ECO's cells marked, hit and primitive pins on the south edge, APB and test pins on the west edge](doc/images/clct_top_eco1_routed.png)
 
-The routed top of the signing run signoff_run3. The slice picture
+The routed top of release 1.1 in the signing run signoff_run6, with the
+cells that the ECO added marked (`make top-eco`, picture by
+`scripts/layout_image.py --mark`). Release 1.0's top is
+`doc/images/clct_top_routed.png`, and the slice picture
 (`doc/images/clct_slice_routed.png`) shows its four banks, the channels
 between them and the core region.
 
 **Status.** Release 1.1 adds the register `TRIGGER_COUNT` as a functional
 ECO on the routed top of release 1.0 (section Release 1.1). The signing run
-signoff_run5 is one call of `make signoff` at commit f20b204, from a fresh
-clone with an empty `build/`, which rebuilds the slice, release 1.0's top
-and the ECO'd top (`runs/signoff_run5.rst`). RUN5_STATUS
+signoff_run6 is one call of `make signoff` at commit 867b387, from a fresh
+clone with an empty `build/` and an empty HOME, which rebuilds the slice,
+release 1.0's top and the ECO'd top (`runs/signoff_run6.rst`). In it the whole sign-off runs end in SIGNOFF PASS at all three configurations
+(`clct_slice` 29 checks, `clct_top` 30, `clct_top_eco1` 31, whose DRC reads
+the kit's main and extra rules and found no marker), every own check passes
+on the slice and the ECO'd top, and the release runs of all three then end
+in SIGNOFF PASS. Release 1.1 is signed off.
 `signoff/pending` is empty.
 
 ## Targets and results
 
 The table below compares the specification's targets with the delivered
-top of release 1.1 in the signing run signoff_run5, built by `make signoff`
-at commit f20b204 (`runs/signoff_run5.rst`). The RTL figures come from the
+top of release 1.1 in the signing run signoff_run6, built by `make signoff`
+at commit 867b387 (`runs/signoff_run6.rst`). The RTL figures come from the
 bench of the patched design (sign-off checks `bench` and `gatesim` of
 `clct_top_eco1`), the layout figures from the sign-off runs and the
 project's own checks of that run. Release 1.0's figures are in
@@ -114,8 +121,8 @@ and models are read from the kit in place.
 
 `.ci/run` calls `make ci`. The design is signed off only when a whole
 `signoff run` ends in SIGNOFF PASS at every configuration and the own checks
-pass on the same build. `make signoff` took RUN5_TIME on 8 threads in run
-signoff_run5. `make own-checks` repeats the own checks on release 1.0's top,
+pass on the same build. `make signoff` took 1 hour 57 minutes on 8 threads in run
+signoff_run6. `make own-checks` repeats the own checks on release 1.0's top,
 and `make signoff` runs them on the ECO'd top with the settings `ECO_VARS`
 of the Makefile. Release 1.0 is rebuilt by the same `make` from the same
 RTL, testbench, model, constraints and flow scripts, which release 1.1
@@ -128,7 +135,7 @@ every target and is not committed.
 ## Release 1.1
 
 Release 1.1 is release 1.0's routed top with the ECO of `make top-eco`
-(`runs/eco1.rst`), signed off in signoff_run5 (`runs/release-1.1.rst`). It
+(`runs/eco1.rst`), signed off in signoff_run6 (`runs/release-1.1.rst`). It
 adds `TRIGGER_COUNT` at 0x03C (Interface Specification, section Trigger
 counter) with 18 flops and 148 other cells in free sites of the band. No
 start cell is removed, moved or resized, and ports, pins, pin order and
@@ -138,7 +145,10 @@ the patches in `eco/eco1`, the sign-off configuration is
 release 1.0 the top's setup slack goes from +0.111 to +0.109 ns, its hold
 slack at fast stays at +0.021 ns, and the slice clock pins stay within
 0.095 ns of their lead. The netlists, Liberty views, SPEF and GDS of the top
-change; its LEF, pins and SDCs do not (`doc/integration.rst`). RUN5_RELEASE
+change; its LEF, pins and SDCs do not (`doc/integration.rst`).
+`signoff run --release` ends in SIGNOFF PASS on all three configurations
+after the signing run, and `make handoff RUN=signoff_run6` gathers release
+1.1 with its checksums.
 
 ## Release 1.0
 
@@ -153,7 +163,15 @@ checksums.
 
 ## Open items
 
-`signoff/pending` is empty. Weaknesses are stated with their runs: the
+`signoff/pending` is empty. In release 1.1 a clear or a read of
+`TRIGGER_COUNT` can never meet its increment in one cycle, since the
+increment falls in grid phase 1 and clears and reads in phase 2, so the
+bench covers the nearest cases and the mutant of the shared counter that
+drops a clear's own increment is seen through the other three counters only
+(`runs/eco1.rst`, `runs/mutants.rst`). The check-top-floorplan target reads
+release 1.0's floorplan and placement for release 1.1, which the ECO keeps,
+and the ECO'd chains are checked by `make scan-shift-top`. Weaknesses of
+release 1.0, which stand in 1.1, are stated with their runs: the
 top's registers arrive 0.05 to 0.10 ns before the slices' at the fast
 corner, since one delay line serves both corners (`runs/top_run2.rst`); the
 slice clock pins' lead is judged only on the routed top, where the delay
