@@ -101,7 +101,10 @@ manifest names commit 867b387 with a changed checkout, since the whole runs
 rewrite ``runs/signoff.csv``. The top's netlists, Liberty views, SPEF and GDS change in
 release 1.1, and its LEF and SDCs are equal byte for byte to release 1.0's
 (``doc/integration.rst``, section Release 1.1). ``make handoff-1.0`` still
-gathers release 1.0 from the same build.
+gathers release 1.0 from the same build. ``.ci/run`` from a new clone of
+commit 25964e3 with an empty HOME, which runs ``make ci`` with the patched
+top's lock, design, bench, mutants, coverage and early run added, passed in
+15 minutes 1 second with the machine otherwise idle.
 
 4 Open points
 =============
