@@ -269,7 +269,7 @@ clean-slice:
 TOP_WORK    := $(BUILD)/clct_top
 TOP_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/clct_top/base
 # The routed top that the views and the own checks read, and its sign-off
-# configuration. make signoff points them at the ECO (ECO_VARS below).
+# configuration
 TOP_FINAL   ?= $(TOP_RESULTS)
 TOP_SIGNOFF ?= clct_top
 TOP_REPORTS := $(TOP_WORK)/reports/$(PLATFORM)/clct_top/base
@@ -506,93 +506,6 @@ clean-top:
 	rm -rf $(TOP_WORK)
 
 # ============================================================================
-# Release 1.1 ECO
-# ============================================================================
-
-# The patches under eco/eco1 are applied to a copy of the RTL, testbench and
-# model. A file of the copy is replaced only when its content changes, so a
-# stage that reads it restarts only then.
-ECO_SRC     := $(BUILD)/eco1/src
-ECO_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
-
-.PHONY: eco-src
-eco-src:
-	rm -rf $(ECO_SRC).new
-	mkdir -p $(ECO_SRC).new $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC).new/
-	for patch in $(ECO_PATCHES); do \
-	    patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch || exit 1; \
-	done
-	cd $(ECO_SRC).new && find . -type f | while read file; do \
-	    cmp -s $$file $(ECO_SRC)/$$file || { mkdir -p $(ECO_SRC)/$$(dirname $$file); cp $$file $(ECO_SRC)/$$file; }; \
-	done
-	rm -rf $(ECO_SRC).new
-
-# The patched RTL through the top's own synthesis, the reference for
-# equivalence and the source of the ECO's new cells
-TOP_ECO     := $(TOP_WORK)/results/$(PLATFORM)/clct_top/eco1
-ECO_VERILOG := $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/common/*.sv)))
-
-.PHONY: top-eco-synth
-top-eco-synth: eco-src $(TOP_SLICE_VIEW_FILES)
-	$(TOP_ORFS) FLOW_VARIANT=eco1 VERILOG_FILES="$(ECO_VERILOG)" synth
-
-# The ECO opens release 1.0's routed top with its own extraction at sign-off's
-# corner capacitance. cones.py lists the new registers' cones from the
-# patched synthesis, and top_eco.tcl copies them in, joins the read leg,
-# places, clocks, stitches, repairs and routes the change. A change to the
-# ECO restarts here, from the routed top.
-$(TOP_ECO)/5_eco_in.odb: $(TOP_RESULTS)/6_final.odb
-	mkdir -p $(@D)
-	cp $(TOP_RESULTS)/6_final.odb $@
-	cp $(TOP_RESULTS)/6_1_fill.sdc $(@:.odb=.sdc)
-	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(TOP_RESULTS)/6_final.spef > $(@D)/eco_slow.spef
-	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(TOP_RESULTS)/6_final.spef > $(@D)/eco_fast.spef
-	grep -q '^\*C_UNIT 1.12 PF' $(@D)/eco_slow.spef
-	grep -q '^\*C_UNIT 0.88 PF' $(@D)/eco_fast.spef
-
-$(TOP_ECO)/cones.tcl: $(TOP_ECO)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v eco/eco1/cones.py
-	python3 eco/eco1/cones.py $(TOP_ECO)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v \
-	    $(PLATFORM_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib $@
-
-$(TOP_ECO)/6_final.odb: $(TOP_ECO)/5_eco_in.odb $(TOP_ECO)/cones.tcl eco/eco1/top_eco.tcl
-	rm -f $(TOP_ECO)/6_1_fill.odb
-	$(TOP_LAYOUT_ORFS) FLOW_VARIANT=eco1 RUN_SCRIPT=$(CURDIR)/eco/eco1/top_eco.tcl RUN_LOG_NAME_STEM=5_eco \
-	    COMMON_FLOW=$(CURDIR)/flow/common ECO_CONES=$(TOP_ECO)/cones.tcl \
-	    ECO_SPEF_SLOW=$(TOP_ECO)/eco_slow.spef ECO_SPEF_FAST=$(TOP_ECO)/eco_fast.spef run
-	test -f $(TOP_ECO)/6_1_fill.odb
-	$(TOP_LAYOUT_ORFS) FLOW_VARIANT=eco1 do-6_report
-
-$(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb
-	$(TOP_LAYOUT_ORFS) FLOW_VARIANT=eco1 do-gds
-
-.PHONY: top-eco top-eco-views
-top-eco: top-eco-synth
-	$(MAKE) --no-print-directory $(TOP_ECO)/6_final.gds $(TOP_WORK)/routed_eco1.png
-
-# Picture of the ECO'd top with the added cells marked
-$(TOP_WORK)/routed_eco1.png: $(TOP_ECO)/6_final.odb scripts/layout_image.py $(SLICE_VIEWS)/clct_slice.lef
-	$(OPENROAD) <(printf 'read_db %s\nwrite_def %s\n' $< $(@:.png=.def))
-	python3 scripts/layout_image.py --mark $(TOP_ECO)/eco1_cells.txt $(@:.png=.def) $@ $(TOP_LEFS)/sg13g2_tech.lef \
-	    $(TOP_LEFS)/sg13g2_stdcell.lef $(abspath $(SLICE_VIEWS))/clct_slice.lef
-
-# The views and own checks of the ECO'd top are those of release 1.0, made
-# with these settings, and its views stand in build/clct_top/views_eco1.
-# check-top-floorplan reads the floorplan and placement of release 1.0,
-# which the ECO keeps (sign-off's frozen check), since it traces chains in a
-# placed database only. The ECO'd chains are traced and shifted by
-# scan-shift-top on the ECO'd netlist.
-TOP_ECO_VIEWS := $(TOP_WORK)/views_eco1
-ECO_SIM_RTL   := $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) \
-                     $(sort $(wildcard rtl/top/*.sv)))
-ECO_VARS       = TOP_FINAL=$(TOP_ECO) TOP_VIEWS=$(TOP_ECO_VIEWS) TOP_SIGNOFF=clct_top_eco1 \
-                 TOP_CLOCK_REPORT=$(TOP_WORK)/clock_arrival_eco1.txt \
-                 SIM_RTL="$(ECO_SIM_RTL)"
-
-top-eco-views: top-eco
-	$(MAKE) --no-print-directory top-view-files $(ECO_VARS)
-
-# ============================================================================
 # Checks
 # ============================================================================
 
@@ -643,28 +556,23 @@ ci-place: slice-place
 # Continuous integration
 # ============================================================================
 
-# Lock, RTL bench, mutants and, since RTL freeze, coverage of each level and
-# of the ECO's patched top, the slice through placement with its own checks,
-# and the constraints of each level and of the patched top held to the
-# limits early
+# Lock, RTL bench, mutants and, since RTL freeze, coverage of each level,
+# the slice through placement with its own checks, and the constraints of
+# each level held to the limits early
 CI_OUT := $(BUILD)/ci
 SIGNOFF_CI := signoff run -j $(NUM_CORES)
 
 ci: ci-function ci-place ci-early
 
-ci-function: check-harness eco-src
+ci-function: check-harness
 	$(SIGNOFF_CI) signoff/clct_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/clct_top
 	$(SIGNOFF_CI) signoff/clct_slice.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/clct_slice
-	$(SIGNOFF_CI) signoff/clct_top_eco1.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/clct_top_eco1
 
 ci-early: ci-place
 	$(MAKE) --no-print-directory top-synth TOP_SLICE_VIEWS=$(SLICE_PLACED_VIEWS)
 	$(SIGNOFF_CI) signoff/clct_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out $(CI_OUT)/clct_slice.early
 	$(SIGNOFF_CI) signoff/clct_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D slice_views=$(SLICE_PLACED_VIEWS) \
 	    --out $(CI_OUT)/clct_top.early
-	$(MAKE) --no-print-directory top-eco-synth TOP_SLICE_VIEWS=$(SLICE_PLACED_VIEWS)
-	$(SIGNOFF_CI) signoff/clct_top_eco1.toml --early $(TOP_ECO)/1_2_yosys.v -D slice_views=$(SLICE_PLACED_VIEWS) \
-	    --out $(CI_OUT)/clct_top_eco1.early
 
 # The slice's bench harness against the top's RTL that it mirrors
 .PHONY: check-harness
@@ -697,8 +605,8 @@ OWN_CHECKS      := check-slice-floorplan check-macro-slack scan-shift-slice four
                    scan-shift-top bist-netlist flat-timing check-tm2-spacing check-ir-split check-antenna-strict \
                    check-macro-edge-area
 
-.PHONY: views signoff signoff-slice signoff-top signoff-top-eco1 own-checks handoff
-views: slice-views top-views top-eco-views
+.PHONY: views signoff signoff-slice signoff-top own-checks handoff
+views: slice-views top-views
 
 signoff-slice: $(SLICE_VIEW_FILES)
 	mkdir -p $(SIGNOFF_STATUS)
@@ -712,33 +620,22 @@ signoff-top: top-views
 	    echo $$? > $(SIGNOFF_STATUS)/clct_top
 	tail -n 3 $(SIGNOFF_STATUS)/clct_top.log
 
-signoff-top-eco1: top-eco-views
-	mkdir -p $(SIGNOFF_STATUS)
-	$(SIGNOFF_RUN) signoff/clct_top_eco1.toml > $(SIGNOFF_STATUS)/clct_top_eco1.log 2>&1; \
-	    echo $$? > $(SIGNOFF_STATUS)/clct_top_eco1
-	tail -n 3 $(SIGNOFF_STATUS)/clct_top_eco1.log
-
-# Both tops are built while the slice is signed off, and are signed off side
-# by side once it has passed, since their lvs and levels checks read the
-# slice's report. The own checks then read the delivered top, which is the
-# ECO'd one. The slice clock alignment of release 1.0's top is measured as
-# well, for comparison.
+# The top is built while the slice is signed off, and is signed off once the
+# slice's run has ended, since its lvs and levels checks read the slice's
+# report.
 signoff: slice-views
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory signoff-slice & slice=$$!; \
-	$(MAKE) --no-print-directory top-views && $(MAKE) --no-print-directory top-eco-views; built=$$?; \
+	$(MAKE) --no-print-directory top-views; built=$$?; \
 	wait $$slice; \
 	[ $$built -eq 0 ]
-	$(MAKE) --no-print-directory signoff-top & top=$$!; \
-	$(MAKE) --no-print-directory signoff-top-eco1; \
-	wait $$top
+	$(MAKE) --no-print-directory signoff-top
 	status=0; \
-	for level in clct_slice clct_top clct_top_eco1; do \
+	for level in clct_slice clct_top; do \
 	    [ "$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null)" = 0 ] || { echo "FAIL signoff $$level"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory check-top-clock || { echo "FAIL check-top-clock (release 1.0)"; status=1; }; \
-	$(MAKE) --no-print-directory own-checks $(ECO_VARS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # The project's own checks on the built levels and sign-off's extraction, as
@@ -778,13 +675,6 @@ HANDOFF_FILES = \
 	simulation/scan_shift_top.log=$(SIM_CHECKS)/scan_top/scan.log \
 	simulation/four_state.log=$(SIM_CHECKS)/four_state/four_state.log
 
-# Release 1.1 by default, with the ECO'd top; handoff-1.0 gathers release 1.0
-.PHONY: handoff-files handoff-1.0
+.PHONY: handoff
 handoff:
-	$(MAKE) --no-print-directory handoff-files $(ECO_VARS)
-
-handoff-1.0:
-	$(MAKE) --no-print-directory handoff-files
-
-handoff-files:
 	python3 scripts/handoff.py $(HANDOFF) --run $(RUN) $(HANDOFF_FILES)

@@ -63,7 +63,8 @@
       "+test=parity",
       "+test=config",
       "+test=resets",
-      "+test=apb"
+      "+test=apb",
+      "+test=trigger"
     ],
     "timescale": "1ns/1ps"
   },

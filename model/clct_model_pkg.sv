@@ -14,6 +14,7 @@ package clct_model_pkg;
   localparam int BANK_EVENTS   = 16;
   localparam int COUNT_LIMIT   = 1023;
   localparam int COUNTER_MAX   = 65535;
+  localparam int COUNTERS      = 4;
   localparam int NO_DEPTH      = -1;
   localparam int NO_SLOT       = -1;
 
@@ -51,6 +52,7 @@ package clct_model_pkg;
   localparam bit [11:0] ADDRESS_EMPTY_COUNT   = 12'h030;
   localparam bit [11:0] ADDRESS_SLIP_COUNT    = 12'h034;
   localparam bit [11:0] ADDRESS_PARITY_COUNT  = 12'h038;
+  localparam bit [11:0] ADDRESS_TRIGGER_COUNT = 12'h03C;
   localparam bit [11:0] ADDRESS_MASK          = 12'h100;
   localparam int        MASK_REGISTERS        = 24;
 
@@ -63,9 +65,10 @@ package clct_model_pkg;
 
   // Event counters
   typedef enum int {
-    COUNTER_EMPTY  = 0,
-    COUNTER_SLIP   = 1,
-    COUNTER_PARITY = 2
+    COUNTER_EMPTY   = 0,
+    COUNTER_SLIP    = 1,
+    COUNTER_PARITY  = 2,
+    COUNTER_TRIGGER = 3
   } counter_t;
 
   // ==========================================================================
@@ -82,21 +85,24 @@ package clct_model_pkg;
 
   function automatic bit is_counter(bit [11:0] address);
     bit [11:0] word = word_address(address);
-    return word == ADDRESS_EMPTY_COUNT || word == ADDRESS_SLIP_COUNT || word == ADDRESS_PARITY_COUNT;
+    return word == ADDRESS_EMPTY_COUNT || word == ADDRESS_SLIP_COUNT || word == ADDRESS_PARITY_COUNT ||
+           word == ADDRESS_TRIGGER_COUNT;
   endfunction
 
   function automatic counter_t counter_of(bit [11:0] address);
     case (word_address(address))
-      ADDRESS_EMPTY_COUNT: return COUNTER_EMPTY;
-      ADDRESS_SLIP_COUNT:  return COUNTER_SLIP;
-      default:             return COUNTER_PARITY;
+      ADDRESS_EMPTY_COUNT:   return COUNTER_EMPTY;
+      ADDRESS_SLIP_COUNT:    return COUNTER_SLIP;
+      ADDRESS_TRIGGER_COUNT: return COUNTER_TRIGGER;
+      default:               return COUNTER_PARITY;
     endcase
   endfunction
 
   function automatic bit is_mapped(bit [11:0] address);
     case (word_address(address))
       ADDRESS_ID, ADDRESS_CONTROL, ADDRESS_LATENESS1, ADDRESS_LATENESS2, ADDRESS_OFFSET, ADDRESS_THRESHOLD,
-      ADDRESS_STATUS, ADDRESS_BIST_FAIL_MAP, ADDRESS_EMPTY_COUNT, ADDRESS_SLIP_COUNT, ADDRESS_PARITY_COUNT:
+      ADDRESS_STATUS, ADDRESS_BIST_FAIL_MAP, ADDRESS_EMPTY_COUNT, ADDRESS_SLIP_COUNT, ADDRESS_PARITY_COUNT,
+      ADDRESS_TRIGGER_COUNT:
         return 1'b1;
       default:
         return is_mask(address);
@@ -339,7 +345,7 @@ package clct_model_pkg;
     bit        ring_fault;
 
     // Counter increments
-    clct_events events [3];
+    clct_events events [COUNTERS];
 
     // Expected primitives by the phase-2 output cycle of their slot
     int        expect_cycle [$];
@@ -385,7 +391,7 @@ package clct_model_pkg;
       bist_active = 1'b0;
       ring_fault  = 1'b0;
 
-      for (int counter = 0; counter < 3; counter++) begin
+      for (int counter = 0; counter < COUNTERS; counter++) begin
         events[counter] = new();
       end
       expect_cycle.delete();
@@ -435,7 +441,7 @@ package clct_model_pkg;
       end
       twin.bist_active = bist_active;
       twin.ring_fault  = ring_fault;
-      for (int counter = 0; counter < 3; counter++) begin
+      for (int counter = 0; counter < COUNTERS; counter++) begin
         twin.events[counter] = events[counter].copy();
       end
       twin.expect_cycle  = expect_cycle;
@@ -482,7 +488,7 @@ package clct_model_pkg;
         int index = ((slot % RING_DEPTH) + RING_DEPTH) % RING_DEPTH;
         if (ring_inject[index] != other.ring_inject[index] || ring_open[index] != other.ring_open[index]) return 1'b0;
       end
-      for (int counter = 0; counter < 3; counter++) begin
+      for (int counter = 0; counter < COUNTERS; counter++) begin
         if (!events[counter].same_as(other.events[counter])) return 1'b0;
       end
       return 1'b1;
@@ -495,7 +501,7 @@ package clct_model_pkg;
           ring_open[index] = 1'b1;
         end
       end
-      for (int counter = 0; counter < 3; counter++) begin
+      for (int counter = 0; counter < COUNTERS; counter++) begin
         events[counter].absorb(other.events[counter]);
       end
       for (int class_index = 1; class_index < CLASSES; class_index++) begin
@@ -639,6 +645,15 @@ package clct_model_pkg;
 
     function void forget_events(counter_t counter, int oldest);
       events[counter].forget(oldest);
+    endfunction
+
+    // A slot sent with a valid best primitive adds one trigger. The ports
+    // alone tell which slots the BIST hold-off keeps back, so the tracker
+    // calls this for each slot that it sees sent.
+    function void slot_sent(int cycle, bit [31:0] primitives);
+      if (primitives[15]) begin
+        events[COUNTER_TRIGGER].add(cycle, 1);
+      end
     endfunction
 
     // ------------------------------------------------------------------------

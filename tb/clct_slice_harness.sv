@@ -153,6 +153,7 @@ module clct_slice_harness (
   logic [15:0] bist_fail;
   logic [15:0] bist_fail_map;
   logic        prim_hold_off;
+  logic        trigger_event;
 
   clct_top_regfile u_regfile (
     .clk               (clk),
@@ -169,6 +170,7 @@ module clct_slice_harness (
     .core_alive        (core_alive),
     .cancel            (cancel),
     .slip_event        (slip_event),
+    .trigger_event     (trigger_event),
     .stat_parity       (stat_parity),
     .bist_running      (bist_running),
     .bist_done         (mbist_done),
@@ -411,5 +413,14 @@ module clct_slice_harness (
     .prim_data   (prim_data),
     .prim_valid  (prim_valid)
   );
+
+  // Valid best primitive, taken beside the output registers for TRIGGER_COUNT
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      trigger_event <= 1'b0;
+    end else begin
+      trigger_event <= prim_valid && prim_data[15];
+    end
+  end
 
 endmodule

@@ -109,8 +109,8 @@ package clct_tb_pkg;
     // APB writes and counter clears
     write_record_t writes [$];
     int            next_write_id;
-    int            clear_first [3];
-    int            clear_last  [3];
+    int            clear_first [COUNTERS];
+    int            clear_last  [COUNTERS];
 
     // Memory BIST pins
     int            bist_rise;
@@ -145,7 +145,9 @@ package clct_tb_pkg;
       compared_nonzero  = 0;
       cancelled_seen    = 0;
       for (int index = 0; index < 3; index++) begin
-        class_seen[index]  = 0;
+        class_seen[index] = 0;
+      end
+      for (int index = 0; index < COUNTERS; index++) begin
         clear_first[index] = 0;
         clear_last[index]  = 0;
       end
@@ -229,7 +231,7 @@ package clct_tb_pkg;
       release_cycle = cycle;
       next_cycle    = cycle + 1;
       in_reset      = 1'b0;
-      for (int counter = 0; counter < 3; counter++) begin
+      for (int counter = 0; counter < COUNTERS; counter++) begin
         clear_first[counter] = cycle - 4;
         clear_last[counter]  = cycle + RESET_CLEAR_LATE;
       end
@@ -421,7 +423,7 @@ package clct_tb_pkg;
     // Old counter events of every hypothesis folded together
     function void compact();
       foreach (hypotheses[index]) begin
-        for (int counter = 0; counter < 3; counter++) begin
+        for (int counter = 0; counter < COUNTERS; counter++) begin
           hypotheses[index].model.events[counter].compact(clear_last[counter], next_cycle - COMPACT_AGE);
         end
       end
@@ -532,6 +534,7 @@ package clct_tb_pkg;
           first_story    = hypotheses[index].story;
         end
         if (expected == data) begin
+          model.slot_sent(slot_cycle, expected);
           kept.push_back(hypotheses[index]);
           cancel = slot_cancel;
         end

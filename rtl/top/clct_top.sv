@@ -152,6 +152,7 @@ module clct_top (
   logic [15:0] bist_fail;
   logic [15:0] bist_fail_map;
   logic        prim_hold_off;
+  logic        trigger_event;
 
   clct_top_regfile u_regfile (
     .clk               (clk),
@@ -168,6 +169,7 @@ module clct_top (
     .core_alive        (core_alive),
     .cancel            (cancel),
     .slip_event        (slip_event),
+    .trigger_event     (trigger_event),
     .stat_parity       (stat_parity),
     .bist_running      (bist_running),
     .bist_done         (mbist_done),
@@ -376,5 +378,14 @@ module clct_top (
     .prim_data   (prim_data),
     .prim_valid  (prim_valid)
   );
+
+  // Valid best primitive, taken beside the output registers for TRIGGER_COUNT
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      trigger_event <= 1'b0;
+    end else begin
+      trigger_event <= prim_valid && prim_data[15];
+    end
+  end
 
 endmodule

@@ -21,6 +21,7 @@ module clct_top_regfile (
   // Events
   input  logic         cancel,
   input  logic         slip_event,
+  input  logic         trigger_event,
   input  logic [15:0]  stat_parity,
 
   // BIST status
@@ -55,6 +56,7 @@ module clct_top_regfile (
   localparam logic [9:0]  ADDRESS_EMPTY     = 10'h00C;
   localparam logic [9:0]  ADDRESS_SLIP      = 10'h00D;
   localparam logic [9:0]  ADDRESS_PARITY    = 10'h00E;
+  localparam logic [9:0]  ADDRESS_TRIGGER   = 10'h00F;
 
   localparam logic [31:0] ID_VALUE          = 32'h434C_4354;
 
@@ -265,6 +267,7 @@ module clct_top_regfile (
   logic [15:0] empty_count;
   logic [15:0] slip_count;
   logic [15:0] parity_count;
+  logic [15:0] trigger_count;
   logic [15:0] parity_events;
   logic [4:0]  parity_total;
   logic [4:0]  parity_sum;
@@ -287,6 +290,28 @@ module clct_top_regfile (
     .clear (write_strobe && access_address == ADDRESS_SLIP),
     .step  (slip_event),
     .count (slip_count)
+  );
+
+  // The event is taken at the east end of the band, beside the primitive
+  // output registers, and crosses the band in a cycle of its own.
+  logic trigger_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trigger_step <= 1'b0;
+    end else begin
+      trigger_step <= trigger_event;
+    end
+  end
+
+  clct_top_counter #(
+    .STEP_WIDTH (1)
+  ) u_trigger_counter (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .clear (write_strobe && access_address == ADDRESS_TRIGGER),
+    .step  (trigger_step),
+    .count (trigger_count)
   );
 
   // Parity events of 16 banks, registered and summed ahead of the counter
@@ -339,6 +364,7 @@ module clct_top_regfile (
       ADDRESS_EMPTY:     read_value = {16'd0, empty_count};
       ADDRESS_SLIP:      read_value = {16'd0, slip_count};
       ADDRESS_PARITY:    read_value = {16'd0, parity_count};
+      ADDRESS_TRIGGER:   read_value = {16'd0, trigger_count};
       default: begin
         if (mask_select) begin
           read_value = mask[32 * mask_index +: 32];

@@ -1,92 +1,0 @@
-{
-  "top": "clct_top",
-  "files": [
-    "build/eco1/src/rtl/common/clct_clock_gate.sv",
-    "build/eco1/src/rtl/common/clct_reset_sync.sv",
-    "build/eco1/src/rtl/common/clct_sync.sv",
-    "build/eco1/src/rtl/slice/clct_bank.sv",
-    "build/eco1/src/rtl/slice/clct_slice.sv",
-    "build/eco1/src/rtl/slice/clct_slice_channel.sv",
-    "build/eco1/src/rtl/slice/clct_slice_control.sv",
-    "build/eco1/src/rtl/slice/clct_slice_engine.sv",
-    "build/eco1/src/rtl/slice/clct_slice_rows.sv",
-    "build/eco1/src/rtl/slice/clct_slice_sorter.sv",
-    "build/eco1/src/rtl/top/clct_top.sv",
-    "build/eco1/src/rtl/top/clct_top_apb.sv",
-    "build/eco1/src/rtl/top/clct_top_bist.sv",
-    "build/eco1/src/rtl/top/clct_top_counter.sv",
-    "build/eco1/src/rtl/top/clct_top_framer.sv",
-    "build/eco1/src/rtl/top/clct_top_regfile.sv",
-    "build/eco1/src/rtl/top/clct_top_sorter.sv",
-    "build/eco1/src/rtl/top/clct_top_window.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 8.3166,
-      "target_ns": 8.3166
-    },
-    {
-      "port": "pclk",
-      "period_ns": 20.0,
-      "target_ns": 20.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "presetn",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "clct_top_tb",
-    "files": [
-      "build/eco1/src/model/clct_model_pkg.sv",
-      "build/eco1/src/tb/clct_tb_pkg.sv",
-      "build/eco1/src/tb/clct_top_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=mbist",
-      "+test=framing",
-      "+test=classes",
-      "+test=parity",
-      "+test=config",
-      "+test=resets",
-      "+test=apb",
-      "+test=trigger"
-    ],
-    "timescale": "1ns/1ps"
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco1/src/model/clct_model_pkg.sv",
-  "macros": [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "clct_slice"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "flow/clct_top/config.mk",
-    "sdc": [
-      "constraints/clct_top/clct_top.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "cells",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
