@@ -103,7 +103,8 @@ $(SLICE_WORK)/placed_timing.txt: $(SLICE_RESULTS)/3_place.odb constraints/clct_s
 # Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
 
-$(SLICE_STAMPS)/cts: flow/clct_slice/clock_taps.tcl flow/clct_slice/clock.tcl flow/common/corner_rc.tcl
+$(SLICE_STAMPS)/cts: flow/clct_slice/clock_taps.tcl flow/clct_slice/clock.tcl flow/common/clock_balance.tcl \
+                     flow/common/corner_rc.tcl
 	mkdir -p $(@D)
 	rm -f $(SLICE_RESULTS)/4_1_cts.odb
 	touch $@
@@ -375,7 +376,7 @@ TOP_CLOCK_ARRIVAL = for corner in slow fast; do \
 	        $(OPENROAD) flow/clct_top/clock_arrival.tcl || exit 1; \
 	done 2>&1 | tee $(3)
 
-$(TOP_STAMPS)/cts: flow/clct_top/clock_taps.tcl flow/clct_top/clock.tcl $(TOP_INSERTION)
+$(TOP_STAMPS)/cts: flow/clct_top/clock_taps.tcl flow/clct_top/clock.tcl flow/common/clock_balance.tcl $(TOP_INSERTION)
 	mkdir -p $(@D)
 	rm -f $(TOP_RESULTS)/4_1_cts.odb
 	touch $@
@@ -588,6 +589,7 @@ FORCE:
 # Read last, since their rules name the paths and libraries set above
 include mk/simulation.mk
 include mk/timing.mk
+include mk/power.mk
 
 # ============================================================================
 # Sign-off

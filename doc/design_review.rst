@@ -225,6 +225,66 @@ adds ``TRIGGER_COUNT`` as a functional ECO on the routed top of release 1.0.
      - ``make check-top-clock`` and ``make flat-timing`` on the ECO'd top,
        and the ``nets_rerouted`` goal set from a trial of the ECO script.
 
+Findings P1 to P4 below come from the review of the release 1.2 plan, which
+adds clock gates for power in a new RTL revision built from RTL to GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - BIST registers gated by the registered mode bit alone stop their clock
+       in the cycle after ``mbist_en`` falls, so the idle cycle, the clearing
+       of ``A_BIST_EN`` and the release of the functional ``A_MEN`` never
+       happen, and primitives stay held off until reset. ``A_BIST_EN`` gated
+       by its own value stays 0, so March compares stale read data and
+       ``mbist_fail`` rises on a good part. A held BIST command would also
+       cost energy on ``A_BIST_CLK`` in ``func``.
+     - serious
+     - The ``mbist_en`` synchronizer, the controller's state and busy flag,
+       each bank's ``A_BIST_EN`` register and the BIST control pin registers
+       stay ungated and reset to idle. Only the BIST address, background and
+       compare registers are gated, with the enable "mode or busy"
+       (``mbist_en`` synchronized or ``bist_mode`` in the top, BIST mode or a
+       compare in flight in a bank channel).
+     - ``test=mbist`` (entry and exit in mid-traffic, compare injection),
+       ``make bist-netlist`` on the routed netlists within 6,000 cycles, and
+       the gate-level runs from random starts (sign-off ``gatesim``).
+   * - P2
+     - The plan listed the window staging under each slice among the groups
+       that load once a crossing. Each staging group takes one word in every
+       cycle, so gating it once a crossing would build row ``n`` from layers
+       4 and 5 of crossing ``n - 1`` and fail every prompt count.
+       ``prim_valid`` and the ``TRIGGER_COUNT`` event register also load in
+       every cycle.
+     - serious
+     - The top gates only the candidate register, sort stage 1,
+       ``prim_data`` and the BIST address, background and expected value.
+       Every register that loads in every cycle stays ungated.
+     - ``test=workload`` and every other run of the bench, and the power
+       goal of the top's sign-off configuration against 257.2 mW.
+   * - P3
+     - The plan did not say which testbench is locked, and the locked limits
+       of the release 1.1 ECO configuration would outlive it.
+     - minor
+     - The lock holds release 1.1's testbench and model, and the ECO's limits
+       leave it. The outline goals of release 1.0 stand as ceilings, which
+       the smaller outlines meet.
+     - Sign-off ``lock`` at both levels in CI.
+   * - P4
+     - The clock power base was taken as the 2,527 flops of synthesis. The
+       placed slice has 2,416, since the flow removes the 111 row bits that
+       no template reads.
+     - minor
+     - Both counts are stated, and the breakdown of the sign-off power run
+       replaces the estimate.
+     - The power breakdown before and after gating (``runs/power1.rst``).
+
 Figures found sound
 ===================
 

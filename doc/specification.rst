@@ -426,6 +426,96 @@ It leaves ``test_mode`` and ``scan_en`` free, so that timing repair sees the
 shift paths together with the functional ones. Sign-off reads only ``func``,
 ``mbist`` and ``shift``.
 
+Clock gating
+============
+
+Registers that load at most once a crossing, or never in the current mode,
+are clocked through a clock gate (``clct_clock_gate``, a latch-based
+``sg13g2_slgcp_1``). Each gate covers one register group with one enable, and
+the enables are decoded from registered state, mostly the slice's input port
+phase (``port_win_phase``) and the crossing stage shift register. A gated
+register loads in exactly the cycles in which it changed before gating, so no
+register, port or cycle of the design changes. Registers that load in every
+cycle stay on the ungated tree, among them every input and output port
+register of the slice, the engine's merge loop, the bank read registers, the
+top's window staging and ``prim_valid``.
+
+The groups of a slice are listed below, with the flop count of the placed
+slice. Cycle numbers are those of section Ring and bank schedule of the
+Interface Specification, where word 2 of crossing ``n`` is in the input port
+register in cycle 3.
+
+===========================  ==========================================  =====  =====================================  ========================
+Gate                         Registers                                   Flops  Enable                                 Loads in
+===========================  ==========================================  =====  =====================================  ========================
+``u_rows.u_word0_gate``      row assembly word 0                         84     phase 0                                cycle 1
+``u_rows.u_word1_gate``      row assembly word 1                         84     phase 1 after the first slot           cycle 2
+``u_rows.u_live_gate``       live row                                    212    phase 2 after the first slot, reset    cycle 3
+``u_rows.u_delayed1_gate``   previous row of delayed 1                   212    stage 4                                cycle 4
+``u_rows.u_delayed2_gate``   previous row of delayed 2                   212    stage 5                                cycle 5
+``u_control.u_word0_gate``   crossing settings, slot start flag          49     phase 0, reset                         cycle 1
+``u_control.u_row_gate``     slot counter, class validity and settings   29     phase 2 after the first slot, reset    cycle 3
+``u_control.u_fill_gate``    fill counts                                 20     phase 2 after the first slot, BIST     cycle 3, every cycle of
+                                                                                mode, reset                            BIST mode
+``u_channel.u_write_gate``   bank write data, one gate a bank            4x64   stage 3                                cycle 3
+``u_channel.u_bist_gate``    BIST address, background and expected       4x16   BIST mode, compare in flight, reset    BIST mode
+                             value of a bank
+``u_bist_gate``              BIST address, background and expected       11     BIST mode, reset                       BIST mode
+                             value port registers
+``u_sorter.u_group_gate``    sorter stage 1                              80     stage 8                                cycle 8
+===========================  ==========================================  =====  =====================================  ========================
+
+In the top, the groups below are gated besides the configuration registers
+and mask words of the ``pclk`` domain (section Configuration).
+
+===========================  ==========================================  =====  =====================================  ========================
+Gate                         Registers                                   Flops  Enable                                 Loads in
+===========================  ==========================================  =====  =====================================  ========================
+``u_sorter.u_pair_gate``     candidate register                          128    any ``cand_valid``, reset              cycle after a slot's
+                                                                                                                       candidates
+``u_sorter.u_sorted_gate``   sort stage 1                                64     candidate register loaded, reset       one cycle later
+``u_sorter.u_output_gate``   ``prim_data``                               32     output valid or ``prim_valid``, reset  valid cycle and the
+                                                                                                                       cycle after
+``u_bist.u_operation_gate``  March address counter, BIST address,        20     ``mbist_en`` synchronized or           BIST entry to exit
+                             background and expected value                      ``bist_mode``, reset
+===========================  ==========================================  =====  =====================================  ========================
+
+The enable of every gate whose registers have a reset includes the core reset,
+so a gated register also takes its reset value in a simulation that starts
+with the reset already low. The gated BIST registers of the slice have a reset
+to the values that the idle controller drives, since they no longer copy the
+controller's outputs in every cycle. The ``mbist_en`` synchronizer, the
+controller's state, ``bist_mode``, ``bist_select``, the operation enables,
+each bank's ``A_BIST_EN`` register and its ``A_BIST_MEN``, ``A_BIST_WEN`` and
+``A_BIST_REN`` registers stay ungated and reset to idle. A gate stops its
+group's clock in the cycle after its enable falls, so a gated controller
+state would miss the exit sequence, and the bank's Liberty charges energy on
+``A_BIST_CLK`` from those pins whether or not ``A_BIST_EN`` is set.
+
+The gates behave as follows in each mode.
+
+=================  ===========================================================
+Mode               Gates
+=================  ===========================================================
+``func``           Each gate opens in its load cycles only. The BIST gates
+                   stay closed.
+``mbist``          The crossing gates follow the grid phases as in ``func``.
+                   The BIST gates open from the cycle after ``bist_mode``
+                   rises (``mbist_en`` at the top) to the end of the last
+                   compare after exit, and the fill gate is open throughout.
+``shift``          ``scan_en`` forces every gate on, so every flop shifts in
+                   every cycle.
+Scan capture       ``scan_en`` is low, and each gate follows its enable,
+                   decoded from the loaded state of the chains, so a gated
+                   flop captures only when that state enables its gate.
+=================  ===========================================================
+
+Each gate sits at the root of its subtree. Its clock pin hangs on the trunk
+beside the region taps, and the layout flow balances every gated subtree
+against the taps' subtrees, so the gate's clock pin leads its registers by
+the subtree's insertion delay and the gating check has the period less that
+advance.
+
 Clocks and resets
 =================
 

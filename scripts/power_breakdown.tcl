@@ -51,6 +51,7 @@ set flops [dict create]
 foreach inst [all_registers -edge_triggered -cells] {
     dict set flops [get_full_name $inst] $inst
 }
+# Macros are the cells outside the kit's standard-cell library
 proc is_macro {inst} {
     set cell [get_lib_cells -of_objects $inst]
     expr {$cell eq "" || ![string match sg13g2_* [get_name $cell]]}
@@ -60,8 +61,8 @@ set network [dict create]
 set sinks   [dict create]
 set todo    {}
 foreach name $::env(POWER_CLOCKS) {
-    foreach port [get_ports -quiet $name] {
-        lappend todo [list [get_nets -of_objects $port] port:$name]
+    foreach net [get_nets -quiet $name] {
+        lappend todo [list $net port:$name]
     }
 }
 while {[llength $todo]} {
@@ -77,13 +78,20 @@ while {[llength $todo]} {
         if {[dict exists $network $name]} continue
         dict set network $name $driver
         foreach output [get_pins -quiet -of_objects $inst -filter "direction == output"] {
-            set next [get_nets -quiet -of_objects $output]
-            if {$next ne ""} {
-                lappend todo [list $next $name]
+            if {[$output net] ne "NULL"} {
+                lappend todo [list [$output net] $name]
             }
         }
     }
 }
+
+if {[dict size $network] == 0} {
+    puts "FAIL: no clock network from $::env(POWER_CLOCKS)"
+    exit 1
+}
+set untraced [expr {[dict size $flops] - [llength [lmap name [dict keys $sinks] {
+    if {[dict exists $flops $name]} { set name } else continue
+}]]}]
 
 # ============================================================================
 # Instance table
@@ -121,13 +129,24 @@ foreach inst [sta::network_leaf_instances] {
                       {*}[lrange [sta::instance_power $inst [sta::cmd_scene]] 0 2]]
 }
 
+# Every duty is read before the first change, since a read after a change
+# propagates the whole annotation again.
+set rest {}
 dict for {name pins} $sinks {
     if {![dict exists $flops $name]} continue
-    set inst [dict get $flops $name]
-    foreach pin [get_pins -of_objects $inst] {
+    foreach pin [get_pins -of_objects [dict get $flops $name]] {
         if {[$pin is_pwr_gnd] || [get_property $pin lib_pin_name] in $pins} continue
-        sta::set_power_pin_activity $pin 0 [lindex [get_property $pin activity] 1]
+        lappend rest $pin [lindex [get_property $pin activity] 1]
     }
+}
+foreach {pin duty} $rest {
+    sta::set_power_pin_activity $pin 0 $duty
+}
+set count [dict create]
+set sum   [dict create]
+foreach kind {macro sequential clock combinational} {
+    dict set count $kind 0
+    dict set sum $kind {internal 0.0 switching 0.0 leakage 0.0}
 }
 foreach row $rows {
     lassign $row inst name kind driver clock_pins internal switching leakage
@@ -137,8 +156,32 @@ foreach row $rows {
     }
     puts $table [join [list [string map {\\ {}} $name] [get_property $inst ref_name] $kind [string map {\\ {}} $driver] $clock_pins \
                            $internal $switching $leakage $clock_only] \t]
+    dict incr count $kind
+    foreach column {internal switching leakage} {
+        dict set sum $kind $column [expr {[dict get $sum $kind $column] + [set $column]}]
+    }
 }
 close $table
 
-puts "CLOCK NETWORK [dict size $network] cells, [dict size $sinks] sink instances"
-puts "WROTE $out/instances.tsv"
+# ============================================================================
+# Sums by kind
+# ============================================================================
+
+set total 0.0
+dict for {kind columns} $sum {
+    set total [expr {$total + [tcl::mathop::+ {*}[dict values $columns]]}]
+}
+set report [open $out/kinds.txt w]
+foreach channel [list stdout $report] {
+    puts $channel [format "%-14s %9s %10s %10s %10s %10s %6s" Kind Instances Internal Switching Leakage Total Share]
+    puts $channel [format "%-14s %9s %10s %10s %10s %10s %6s" "" "" mW mW mW mW %]
+    foreach kind {macro sequential clock combinational} {
+        set values [lmap column {internal switching leakage} { expr {1e3 * [dict get $sum $kind $column]} }]
+        set all [tcl::mathop::+ {*}$values]
+        puts $channel [format "%-14s %9d %10.4f %10.4f %10.4f %10.4f %6.1f" $kind [dict get $count $kind] {*}$values \
+                           $all [expr {100.0 * $all / (1e3 * $total)}]]
+    }
+    puts $channel [format "%-14s %9s %10s %10s %10s %10.4f" total "" "" "" "" [expr {1e3 * $total}]]
+}
+close $report
+puts "CLOCK NETWORK [dict size $network] cells, [dict size $sinks] sinks, $untraced flops off the traced clocks"

@@ -46,3 +46,14 @@ reason = "scan chains are stitched by the flow after placement; the RTL declares
 what   = "constant_output"
 names  = ["cand_best[9]", "cand_second[9]"]
 reason = "bit 2 of the template index is always 0 with NUM_TEMPLATES at 3"
+
+# ============================================================================
+# Goals
+# ============================================================================
+
+# Release 1.1's slice drew 62.51 mW at the workload (signoff_run6). The
+# breakdown gives the gated groups of the plan 6.73 mW of that
+# (runs/power1.rst).
+[[goal]]
+figure = "power_mw"
+max    = 56.0                       # 62.51 mW less the planned groups' 6.73 mW, rounded up

@@ -93,3 +93,14 @@ reason = "held stable by the APB slave while its request is high; the register f
 scheme = "qualified"
 from   = ["u_regfile.read_data", "u_regfile.read_error"]
 reason = "held stable by the register file while its acknowledge is high; the APB slave takes them on the synchronised acknowledge"
+
+# ============================================================================
+# Goals
+# ============================================================================
+
+# Release 1.1 drew 270.77 mW at the workload (signoff_run6). Release 1.2's
+# clock gates and smaller clock buffers must take at least 5% off
+# (runs/power1.rst).
+[[goal]]
+figure = "power_mw"
+max    = 257.2                      # 5% below 270.77 mW on the same workload

@@ -102,96 +102,21 @@ foreach bank {0 1 2 3} {
 }
 
 # ============================================================================
-# Region balance
+# Region and gate balance
 # ============================================================================
 
-# The tree builder balances the four regional trees only coarsely: in the
-# first slice with 140 um channels, channel B's registers were clocked
-# 0.19 ns before channel A's, which took the bank clock advance of banks 2
-# and 3 to 0.30 ns at the fast corner. A region whose mean register arrival
-# trails the latest one by more than half a stage gets buffers ahead of its
-# tap, each about one stage of the tree.
-set stage_delay 0.10
-set regions {south channel_a core channel_b}
-
-proc clock_region {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-        if {[regexp {^clock_(south|channel_a|core|channel_b)$} [$net getName] -> region]} {
-            return $region
-        }
-        set driver NULL
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
-        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
-            return ""
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return ""
-}
-
-proc region_means {regions} {
-    foreach region $regions {
-        set sum($region)   0.0
-        set count($region) 0
-    }
-    foreach inst [[ord::get_db_block] getInsts] {
-        set clock_pin [$inst findITerm CLK]
-        if {$clock_pin eq "NULL" || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        set region [clock_region $clock_pin]
-        if {$region eq ""} {
-            continue
-        }
-        set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
-        set sum($region) [expr {$sum($region) + [get_property $pin arrival_max_rise]}]
-        incr count($region)
-    }
-    set means {}
-    foreach region $regions {
-        if {$count($region) == 0} {
-            error "clock.tcl: no register found below the $region tap"
-        }
-        dict set means $region [expr {$sum($region) / $count($region)}]
-    }
-    return $means
-}
-
-set means  [region_means $regions]
-set latest [tcl::mathfunc::max {*}[dict values $means]]
-foreach region $regions {
-    set stages [expr {int(floor(($latest - [dict get $means $region]) / $stage_delay + 0.5))}]
-    puts [format "Region %-9s mean register arrival %.3f ns, %d balance stages" $region [dict get $means $region] $stages]
-    set tap   [$block findInst clock_tap_$region]
-    set input [$tap findITerm A]
-    set net   [$input getNet]
-    lassign [$tap getLocation] x y
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        set next [odb::dbNet_create $block "clock_balance_${region}_$stage"]
-        $next setSigType CLOCK
-        set buffer [odb::dbInst_create $block [$db findMaster $root_cell] "clock_balance_${region}_$stage"]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $next
-        set net $next
-    }
-    if {$stages > 0} {
-        $input disconnect
-        $input connect $net
-    }
-}
+# In the first slice with 140 um channels, channel B's registers were
+# clocked 0.19 ns before channel A's, which took the bank clock advance of
+# banks 2 and 3 to 0.30 ns at the fast corner. The regions' taps and the
+# clock gates, which hang on the trunk beside them, are balanced by stages
+# of the root cell.
+source $::env(COMMON_FLOW)/clock_balance.tcl
+set groups [clock_groups]
+balance_groups $groups 0.10 $root_cell
 detailed_placement
 global_connect
 estimate_parasitics -placement
-dict for {region mean} [region_means $regions] {
-    puts [format "Region %-9s mean register arrival %.3f ns after balance" $region $mean]
-}
+report_group_means $groups
 
 # ============================================================================
 # Timing repair

@@ -87,8 +87,11 @@ proc region_of {y} {
 foreach region $regions {
     set sinks($region) {}
 }
+# Clock gates stay on clk beside the taps, so that each sits at the root of
+# its own subtree and the trunk balances it with the taps.
+set gate_cell sg13g2_slgcp_1
 foreach iterm [$clock_net getITerms] {
-    if {![$iterm isInputSignal]} {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq $gate_cell} {
         continue
     }
     lassign [[$iterm getInst] getLocation] x y

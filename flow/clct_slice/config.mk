@@ -83,8 +83,12 @@ export SCAN_CHAINS = clk 0 4
 # The kit's fanout limit of 8 binds clock nets too. The banks' clock pins
 # leave the register tree before it is built and are tapped ahead of it
 # afterwards, and timing is repaired once the SDC has read the tree.
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+# The tree is built of sg13g2_buf_8 with sg13g2_buf_4 at the leaves, which
+# drive about 34 fF each. The stock choice of sg13g2_buf_16 everywhere drew
+# a quarter of the slice's power (runs/power1.rst).
+export CTS_ARGS               = -sink_clustering_size 8 -distance_between_buffers 100 \
+                                -root_buf sg13g2_buf_16 -buf_list sg13g2_buf_8 \
+                                -sink_clustering_buffer sg13g2_buf_4
 export PRE_CTS_TCL            = $(SLICE_FLOW)/clock_taps.tcl
 export POST_CTS_TCL           = $(SLICE_FLOW)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -56,8 +56,16 @@ remove_fillers
 set before [net_pins]
 global_route -start_incremental
 
+# Nets that repair makes or changes have no parasitics here, so repair
+# times them without wire. In the first gated slice the buffers it chose
+# met up to 0.2 pF of route with 1 ns slew, and each round lost more setup
+# (runs/gating1.rst). The two smallest buffers are left out while slews and
+# setup are repaired.
+set weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
+set_dont_use $weak_buffers
 repair_design_helper
 repair_timing_helper -setup
+unset_dont_use $weak_buffers
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

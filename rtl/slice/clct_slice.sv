@@ -44,8 +44,8 @@ module clct_slice #(
 
   // Scan test; the chains are stitched by the flow
   input  logic        test_mode,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]  scan_out
@@ -128,10 +128,32 @@ module clct_slice #(
     port_offset        <= cfg_offset;
     port_threshold     <= cfg_threshold;
     port_parity_inject <= cfg_parity_inject;
-    port_bist_addr     <= bist_addr;
-    port_bist_data     <= bist_data;
-    port_bist_expect   <= bist_expect;
     port_bist_inject   <= bist_inject;
+  end
+
+  // The BIST address, background and expected value change only while
+  // bist_mode is high, so their port registers are clocked in BIST mode
+  // only. They reset to the idle controller's values, and the gate opens
+  // during reset so that a simulation starting in reset applies them.
+  logic bist_clock;
+
+  clct_clock_gate u_bist_gate (
+    .clk       (clk),
+    .enable    (!core_rst_n || port_bist_mode),
+    .scan_en   (scan_en),
+    .gated_clk (bist_clock)
+  );
+
+  always_ff @(posedge bist_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      port_bist_addr   <= 9'd0;
+      port_bist_data   <= 1'b0;
+      port_bist_expect <= 1'b0;
+    end else begin
+      port_bist_addr   <= bist_addr;
+      port_bist_data   <= bist_data;
+      port_bist_expect <= bist_expect;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -155,6 +177,7 @@ module clct_slice #(
   clct_slice_control u_control (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .port_phase         (port_win_phase),
     .port_bist_mode     (port_bist_mode),
     .port_lateness1     (port_lateness1),
@@ -188,6 +211,7 @@ module clct_slice #(
   clct_slice_rows u_rows (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .port_data       (port_win_data),
     .port_cancel     (port_win_cancel),
     .load_word0      (load_word0),
@@ -213,6 +237,7 @@ module clct_slice #(
       .clk           (clk),
       .rst_n         (core_rst_n),
       .port_rst_n    (rst_n),
+      .scan_en       (scan_en),
       .access_addr   (access_addr),
       .access_read   (access_read),
       .access_write  (access_write),
@@ -260,6 +285,7 @@ module clct_slice #(
   clct_slice_sorter u_sorter (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .key_best    (key_best),
     .sort_first  (stage[8]),
     .sort_second (stage[9]),

@@ -6,6 +6,7 @@ module clct_slice_channel (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        port_rst_n,
+  input  logic        scan_en,
 
   // Functional access, one cycle ahead of the pins
   input  logic [8:0]  access_addr,
@@ -73,20 +74,24 @@ module clct_slice_channel (
     end
   end
 
-  // Addresses and BIST background
   always_ff @(posedge clk) begin
-    pin_addr      <= access_addr;
-    pin_bist_addr <= bist_addr;
-    pin_bist_data <= bist_data;
+    pin_addr <= access_addr;
   end
 
-  // Write word with even parity in bit 63
+  // Write word with even parity in bit 63, clocked in the write cycle only
+  logic write_clock;
+
+  clct_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_load),
+    .scan_en   (scan_en),
+    .gated_clk (write_clock)
+  );
+
   assign write_parity = (^write_row) ^ parity_invert;
 
-  always_ff @(posedge clk) begin
-    if (write_load) begin
-      pin_din <= {write_parity, write_row};
-    end
+  always_ff @(posedge write_clock) begin
+    pin_din <= {write_parity, write_row};
   end
 
   // --------------------------------------------------------------------------
@@ -146,6 +151,7 @@ module clct_slice_channel (
   logic [2:0]  compare_expect_bit0;
   logic [63:0] expected;
   logic        mismatch;
+  logic        bist_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -155,9 +161,29 @@ module clct_slice_channel (
     end
   end
 
-  always_ff @(posedge clk) begin
-    compare_expect      <= {compare_expect[1:0], bist_expect};
-    compare_expect_bit0 <= {compare_expect_bit0[1:0], bist_expect ^ bist_inject};
+  // BIST address, background and expected value, clocked in BIST mode and
+  // while a compare is in flight. They reset to the values that the idle
+  // controller drives, and the gate opens during reset so that a simulation
+  // starting in reset applies them on the first edge.
+  clct_clock_gate u_bist_gate (
+    .clk       (clk),
+    .enable    (!rst_n || bist_mode || compare_check != 3'b000),
+    .scan_en   (scan_en),
+    .gated_clk (bist_clock)
+  );
+
+  always_ff @(posedge bist_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_bist_addr       <= 9'd0;
+      pin_bist_data       <= 1'b0;
+      compare_expect      <= 3'b000;
+      compare_expect_bit0 <= 3'b000;
+    end else begin
+      pin_bist_addr       <= bist_addr;
+      pin_bist_data       <= bist_data;
+      compare_expect      <= {compare_expect[1:0], bist_expect};
+      compare_expect_bit0 <= {compare_expect_bit0[1:0], bist_expect ^ bist_inject};
+    end
   end
 
   assign expected = {{63{compare_expect[2]}}, compare_expect_bit0[2]};

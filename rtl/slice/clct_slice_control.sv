@@ -5,6 +5,7 @@
 module clct_slice_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Port registers
   input  logic [1:0]  port_phase,
@@ -41,14 +42,9 @@ module clct_slice_control (
 
   // stage[k] is high in cycle k of a crossing, whose word 2 is in the port register in cycle 3
   logic started;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      started <= 1'b0;
-    end else if (port_phase == 2'd0) begin
-      started <= 1'b1;
-    end
-  end
+  logic word0_clock;
+  logic row_clock;
+  logic fill_clock;
 
   // A slot after reset begins with word 0
   logic       row_done;
@@ -57,6 +53,38 @@ module clct_slice_control (
   assign load_word0 = (port_phase == 2'd0);
   assign load_word1 = started & (port_phase == 2'd1);
   assign row_done   = started & (port_phase == 2'd2);
+
+  // Gated clocks of the crossing's loads. Gates of registers with a reset
+  // also open during reset, so that a simulation starting in reset applies
+  // the reset values on the first edge.
+  clct_clock_gate u_word0_gate (
+    .clk       (clk),
+    .enable    (!rst_n || load_word0),
+    .scan_en   (scan_en),
+    .gated_clk (word0_clock)
+  );
+
+  clct_clock_gate u_row_gate (
+    .clk       (clk),
+    .enable    (!rst_n || row_done),
+    .scan_en   (scan_en),
+    .gated_clk (row_clock)
+  );
+
+  clct_clock_gate u_fill_gate (
+    .clk       (clk),
+    .enable    (!rst_n || row_done || port_bist_mode),
+    .scan_en   (scan_en),
+    .gated_clk (fill_clock)
+  );
+
+  always_ff @(posedge word0_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else begin
+      started <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -71,10 +99,10 @@ module clct_slice_control (
   // Slot counter
   logic [8:0] slot;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge row_clock or negedge rst_n) begin
     if (!rst_n) begin
       slot <= 9'd0;
-    end else if (stage[3]) begin
+    end else begin
       slot <= slot + 9'd1;
     end
   end
@@ -91,14 +119,14 @@ module clct_slice_control (
   logic        lateness1_changed;
   logic        lateness2_changed;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge word0_clock or negedge rst_n) begin
     if (!rst_n) begin
       lateness1         <= 9'd0;
       lateness2         <= 9'd0;
       lateness1_changed <= 1'b0;
       lateness2_changed <= 1'b0;
       parity_invert     <= 1'b0;
-    end else if (load_word0) begin
+    end else begin
       lateness1         <= port_lateness1;
       lateness2         <= port_lateness2;
       lateness1_changed <= (port_lateness1 != lateness1);
@@ -107,11 +135,9 @@ module clct_slice_control (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_word0) begin
-      offset    <= port_offset;
-      threshold <= port_threshold;
-    end
+  always_ff @(posedge word0_clock) begin
+    offset    <= port_offset;
+    threshold <= port_threshold;
   end
 
   assign offset_prompt = offset[5:0];
@@ -155,7 +181,7 @@ module clct_slice_control (
   assign valid2_next = ~port_bist_mode & (fill2_next >= {1'b0, lateness2} + 10'd2);
 
   // No row is written while bist_mode is high
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fill_clock or negedge rst_n) begin
     if (!rst_n) begin
       fill1 <= 10'd0;
       fill2 <= 10'd0;
@@ -177,22 +203,20 @@ module clct_slice_control (
   logic       valid_delayed2;
   logic [8:3] engine_threshold;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge row_clock or negedge rst_n) begin
     if (!rst_n) begin
       valid_delayed1 <= 1'b0;
       valid_delayed2 <= 1'b0;
-    end else if (stage[3]) begin
+    end else begin
       valid_delayed1 <= valid1_next;
       valid_delayed2 <= valid2_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage[3]) begin
-      offset_delayed1  <= offset[11:6];
-      offset_delayed2  <= offset[17:12];
-      engine_threshold <= threshold[8:3];
-    end
+  always_ff @(posedge row_clock) begin
+    offset_delayed1  <= offset[11:6];
+    offset_delayed2  <= offset[17:12];
+    engine_threshold <= threshold[8:3];
   end
 
   // Parity is reported for the reads of a valid class only

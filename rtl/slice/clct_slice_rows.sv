@@ -5,6 +5,7 @@
 module clct_slice_rows (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Window word in the port register
   input  logic [83:0]  port_data,
@@ -39,14 +40,30 @@ module clct_slice_rows (
 
   logic [83:0] word0;
   logic [83:0] word1;
+  logic        word0_clock;
+  logic        word1_clock;
 
-  always_ff @(posedge clk) begin
-    if (load_word0) begin
-      word0 <= port_data;
-    end
-    if (load_word1) begin
-      word1 <= port_data;
-    end
+  // Each word register is clocked only in its load cycle
+  clct_clock_gate u_word0_gate (
+    .clk       (clk),
+    .enable    (load_word0),
+    .scan_en   (scan_en),
+    .gated_clk (word0_clock)
+  );
+
+  clct_clock_gate u_word1_gate (
+    .clk       (clk),
+    .enable    (load_word1),
+    .scan_en   (scan_en),
+    .gated_clk (word1_clock)
+  );
+
+  always_ff @(posedge word0_clock) begin
+    word0 <= port_data;
+  end
+
+  always_ff @(posedge word1_clock) begin
+    word1 <= port_data;
   end
 
   // Row n is complete while word 2 is in the port register; a cancelled slot carries no hits
@@ -59,24 +76,49 @@ module clct_slice_rows (
   logic [251:0] live_row;
   logic [251:0] delayed1_previous;
   logic [251:0] delayed2_previous;
+  logic         live_clock;
+  logic         delayed1_clock;
+  logic         delayed2_clock;
+
+  // The live row's gate also opens during reset, so that a simulation
+  // starting in reset applies the reset value on the first edge.
+  clct_clock_gate u_live_gate (
+    .clk       (clk),
+    .enable    (!rst_n || row_done),
+    .scan_en   (scan_en),
+    .gated_clk (live_clock)
+  );
+
+  clct_clock_gate u_delayed1_gate (
+    .clk       (clk),
+    .enable    (select_delayed1),
+    .scan_en   (scan_en),
+    .gated_clk (delayed1_clock)
+  );
+
+  clct_clock_gate u_delayed2_gate (
+    .clk       (clk),
+    .enable    (select_delayed2),
+    .scan_en   (scan_en),
+    .gated_clk (delayed2_clock)
+  );
 
   // Live row n becomes row n-1 of the next crossing
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge live_clock or negedge rst_n) begin
     if (!rst_n) begin
       live_row <= 252'd0;
-    end else if (row_done) begin
+    end else begin
       live_row <= write_row;
     end
   end
 
   // Rows read for the previous crossing
-  always_ff @(posedge clk) begin
-    if (select_delayed1) begin
-      delayed1_previous <= read_row;
-    end
-    if (select_delayed2) begin
-      delayed2_previous <= read_row;
-    end
+  always_ff @(posedge delayed1_clock) begin
+    delayed1_previous <= read_row;
+  end
+
+  always_ff @(posedge delayed2_clock) begin
+    delayed2_previous <= read_row;
   end
 
   // --------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 module clct_slice_sorter (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Per-key best: [7:5] count, [4:2] template, [1:0] class
   input  logic [255:0] key_best,
@@ -85,6 +86,15 @@ module clct_slice_sorter (
   logic [10:0] group_second [4];
   logic [12:0] entry_first  [4];
   logic [12:0] entry_second [4];
+  logic        group_clock;
+
+  // Stage 1 loads once a crossing
+  clct_clock_gate u_group_gate (
+    .clk       (clk),
+    .enable    (sort_first),
+    .scan_en   (scan_en),
+    .gated_clk (group_clock)
+  );
 
   for (genvar g = 0; g < 4; g++) begin : g_group
     logic [12:0] entry [8];
@@ -101,11 +111,9 @@ module clct_slice_sorter (
 
     assign group = merge(quad[0][25:13], quad[0][12:0], quad[1][25:13], quad[1][12:0]);
 
-    always_ff @(posedge clk) begin
-      if (sort_first) begin
-        group_first[g]  <= {group[25:18], group[15:13]};
-        group_second[g] <= {group[12:5], group[2:0]};
-      end
+    always_ff @(posedge group_clock) begin
+      group_first[g]  <= {group[25:18], group[15:13]};
+      group_second[g] <= {group[12:5], group[2:0]};
     end
 
     assign entry_first[g]  = {group_first[g][10:3], 2'(g), group_first[g][2:0]};

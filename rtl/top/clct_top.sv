@@ -203,6 +203,7 @@ module clct_top (
   clct_top_bist u_bist (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .mbist_en      (mbist_en),
     .bist_mode     (bist_mode),
     .bist_select   (bist_select),
@@ -371,6 +372,7 @@ module clct_top (
   clct_top_sorter u_sorter (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .cand_valid  (cand_valid),
     .cand_best   (cand_best),
     .cand_second (cand_second),

@@ -5,6 +5,7 @@
 module clct_top_bist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        mbist_en,
 
   // Command broadcast to every bank
@@ -167,24 +168,34 @@ module clct_top_bist (
   assign read           = two_steps ? !step : element == 3'd5;
   assign last_operation = element == 3'd5 && count == 9'd511;
 
+  // The address counter and the operation's address, background and
+  // expected value load only from entry to exit. Their gate is open in mode
+  // or while the controller is busy, and during reset, so that a simulation
+  // starting in reset applies the reset values.
+  logic operation_clock;
+
+  clct_clock_gate u_operation_gate (
+    .clk       (clk),
+    .enable    (!rst_n || enable || bist_mode),
+    .scan_en   (scan_en),
+    .gated_clk (operation_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       element  <= 3'd0;
       step     <= 1'b0;
-      count    <= 9'd0;
       finished <= 1'b0;
     end else if (state == ENTER) begin
       element  <= 3'd0;
       step     <= 1'b0;
-      count    <= 9'd0;
       finished <= 1'b0;
     end else if (issue) begin
       finished <= last_operation;
       if (two_steps && !step) begin
         step <= 1'b1;
       end else begin
-        step  <= 1'b0;
-        count <= count + 9'd1;
+        step <= 1'b0;
         if (count == 9'd511) begin
           element <= element + 3'd1;
         end
@@ -192,26 +203,42 @@ module clct_top_bist (
     end
   end
 
+  always_ff @(posedge operation_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= 9'd0;
+    end else if (state == ENTER) begin
+      count <= 9'd0;
+    end else if (issue && !(two_steps && !step)) begin
+      count <= count + 9'd1;
+    end
+  end
+
   // Operation register, one operation per cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_men    <= 1'b0;
-      bist_wen    <= 1'b0;
-      bist_ren    <= 1'b0;
+      bist_men <= 1'b0;
+      bist_wen <= 1'b0;
+      bist_ren <= 1'b0;
+    end else if (issue) begin
+      bist_men <= 1'b1;
+      bist_wen <= !read;
+      bist_ren <= read;
+    end else begin
+      bist_men <= 1'b0;
+      bist_wen <= 1'b0;
+      bist_ren <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge operation_clock or negedge rst_n) begin
+    if (!rst_n) begin
       bist_addr   <= 9'd0;
       bist_data   <= 1'b0;
       bist_expect <= 1'b0;
     end else if (issue) begin
-      bist_men    <= 1'b1;
-      bist_wen    <= !read;
-      bist_ren    <= read;
       bist_addr   <= (element == 3'd3 || element == 3'd4) ? ~count : count;
       bist_data   <= element == 3'd1 || element == 3'd3;
       bist_expect <= element == 3'd2 || element == 3'd4;
-    end else begin
-      bist_men    <= 1'b0;
-      bist_wen    <= 1'b0;
-      bist_ren    <= 1'b0;
     end
   end
 

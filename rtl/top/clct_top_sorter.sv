@@ -5,6 +5,7 @@
 module clct_top_sorter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Candidates, slice s at [14s+13:14s]
   input  logic [3:0]  cand_valid,
@@ -52,16 +53,38 @@ module clct_top_sorter (
 
   logic [3:0][31:0] pair;
   logic             candidate_valid;
+  logic             pair_loaded;
+  logic             pair_clock;
+  logic             sorted_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The candidates change once a crossing, so the candidate register is
+  // clocked only in the cycle after a slice presents new ones, and the
+  // stage 1 result in the cycle after that. Both gates open during reset, so
+  // that a simulation starting in reset applies the reset values.
+  clct_clock_gate u_pair_gate (
+    .clk       (clk),
+    .enable    (!rst_n || cand_valid != 4'd0),
+    .scan_en   (scan_en),
+    .gated_clk (pair_clock)
+  );
+
+  always_ff @(posedge pair_clock or negedge rst_n) begin
     if (!rst_n) begin
-      pair            <= '0;
-      candidate_valid <= 1'b0;
+      pair <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
         pair[s] <= {encode(cand_second[14 * s +: 14], 2'(s)), encode(cand_best[14 * s +: 14], 2'(s))};
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+      pair_loaded     <= 1'b0;
+    end else begin
       candidate_valid <= &cand_valid;
+      pair_loaded     <= cand_valid != 4'd0;
     end
   end
 
@@ -73,14 +96,27 @@ module clct_top_sorter (
   logic [31:0] east;
   logic        sorted_valid;
 
+  clct_clock_gate u_sorted_gate (
+    .clk       (clk),
+    .enable    (!rst_n || pair_loaded),
+    .scan_en   (scan_en),
+    .gated_clk (sorted_clock)
+  );
+
+  always_ff @(posedge sorted_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      west <= 32'd0;
+      east <= 32'd0;
+    end else begin
+      west <= merge(pair[0], pair[1]);
+      east <= merge(pair[2], pair[3]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      west         <= 32'd0;
-      east         <= 32'd0;
       sorted_valid <= 1'b0;
     end else begin
-      west         <= merge(pair[0], pair[1]);
-      east         <= merge(pair[2], pair[3]);
       sorted_valid <= candidate_valid;
     end
   end
@@ -90,15 +126,31 @@ module clct_top_sorter (
   // ==========================================================================
 
   logic output_valid;
+  logic output_clock;
 
   assign output_valid = sorted_valid && !hold_off;
 
+  // The primitive data changes in a valid cycle and returns to zero in the
+  // cycle after it
+  clct_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (!rst_n || output_valid || prim_valid),
+    .scan_en   (scan_en),
+    .gated_clk (output_clock)
+  );
+
+  always_ff @(posedge output_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      prim_data <= 32'd0;
+    end else begin
+      prim_data <= output_valid ? merge(west, east) : 32'd0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prim_data  <= 32'd0;
       prim_valid <= 1'b0;
     end else begin
-      prim_data  <= output_valid ? merge(west, east) : 32'd0;
       prim_valid <= output_valid;
     end
   end
