@@ -139,11 +139,13 @@ slice-final: slice-route
 # corner capacitance, in three rounds. Each round's new buffers are timed
 # with estimated wires, which miss the route round a bank, so each further
 # round repairs what the last one's extraction shows. The last round is the
-# flow variant "eco", which the sign-off configuration reads.
+# flow variant "eco", which the sign-off configuration reads. In the first
+# gated slice each round met its 0.20 ns margin in its own view and lost
+# 0.23 to 0.29 ns once its buffers were routed (runs/gating1.rst).
 SLICE_ECO1 := $(SLICE_WORK)/results/$(PLATFORM)/clct_slice/eco1
 SLICE_ECO2 := $(SLICE_WORK)/results/$(PLATFORM)/clct_slice/eco2
 SLICE_ECO  := $(SLICE_WORK)/results/$(PLATFORM)/clct_slice/eco
-ECO_MARGIN := 0.20
+ECO_MARGIN := 0.35
 
 # One round: $(1) the variant it writes, $(2) the results folder it repairs
 define slice_eco_round

@@ -86,7 +86,8 @@ export SCAN_CHAINS = clk 0 4
 # The tree is built of sg13g2_buf_8 with sg13g2_buf_4 at the leaves, which
 # drive about 34 fF each. The stock choice of sg13g2_buf_16 everywhere drew
 # a quarter of the slice's power (runs/power1.rst).
-export CTS_ARGS               = -sink_clustering_size 8 -distance_between_buffers 100 \
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+                                -distance_between_buffers 100 \
                                 -root_buf sg13g2_buf_16 -buf_list sg13g2_buf_8 \
                                 -sink_clustering_buffer sg13g2_buf_4
 export PRE_CTS_TCL            = $(SLICE_FLOW)/clock_taps.tcl

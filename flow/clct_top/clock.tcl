@@ -67,23 +67,6 @@ if {![dict exists $insertion slow] || ![dict exists $insertion fast]} {
 }
 
 # ============================================================================
-# Tap and gate balance
-# ============================================================================
-
-# The register tap and the clock gates hang on the trunk that the tree
-# builder made, and their subtrees are balanced by stages of the trunk cell.
-source $::env(COMMON_FLOW)/clock_balance.tcl
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
-estimate_parasitics -placement
-set groups [clock_groups]
-balance_groups $groups 0.10 $trunk_cell
-detailed_placement
-global_connect
-estimate_parasitics -placement
-report_group_means $groups
-
-# ============================================================================
 # Root
 # ============================================================================
 

@@ -4,7 +4,7 @@
 
 TOP_FLOW     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
-export COMMON_FLOW := $(PROJECT_ROOT)/flow/common
+COMMON_FLOW  := $(PROJECT_ROOT)/flow/common
 
 # ============================================================================
 # Design
@@ -87,12 +87,8 @@ export SCAN_CHAINS = clk 16 3 pclk 19 1
 # keeps margins of 0.5 ns for setup and 0.1 ns for hold.
 SLICE_INSERTION ?= $(PROJECT_ROOT)/build/clct_top/slice_insertion.txt
 export SLICE_INSERTION
-# The tree is built of sg13g2_buf_8 with sg13g2_buf_4 at the leaves, which
-# drive about 34 fF each. The stock choice of sg13g2_buf_16 everywhere drew
-# a quarter of the slice's power (runs/power1.rst).
-export CTS_ARGS               = -sink_clustering_size 8 -distance_between_buffers 100 \
-                                -root_buf sg13g2_buf_16 -buf_list sg13g2_buf_8 \
-                                -sink_clustering_buffer sg13g2_buf_4
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
 export PRE_CTS_TCL            = $(TOP_FLOW)/clock_taps.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -13,7 +13,7 @@ set ::gate_cell sg13g2_slgcp_1
 # gives NAME, a gate its instance name
 proc clock_group {iterm} {
     set net [$iterm getNet]
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         set driver NULL
         foreach candidate [$net getITerms] {
             if {[$candidate isOutputSignal]} {

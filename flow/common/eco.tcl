@@ -59,9 +59,10 @@ global_route -start_incremental
 # Nets that repair makes or changes have no parasitics here, so repair
 # times them without wire. In the first gated slice the buffers it chose
 # met up to 0.2 pF of route with 1 ns slew, and each round lost more setup
-# (runs/gating1.rst). The two smallest buffers are left out while slews and
-# setup are repaired.
-set weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
+# (runs/gating1.rst). The two smallest buffers and the delay cells, which
+# repair otherwise takes as buffers, are left out while slews and setup are
+# repaired.
+set weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use $weak_buffers
 repair_design_helper
 repair_timing_helper -setup
