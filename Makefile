@@ -146,6 +146,9 @@ SLICE_ECO1 := $(SLICE_WORK)/results/$(PLATFORM)/clct_slice/eco1
 SLICE_ECO2 := $(SLICE_WORK)/results/$(PLATFORM)/clct_slice/eco2
 SLICE_ECO  := $(SLICE_WORK)/results/$(PLATFORM)/clct_slice/eco
 ECO_MARGIN := 0.35
+# Hold is repaired to 0.10 ns, since sign-off read a port's hold 0.056 ns
+# below the round's own view in signoff_run7.
+ECO_HOLD_MARGIN := 0.10
 
 # One round: $(1) the variant it writes, $(2) the results folder it repairs
 define slice_eco_round
@@ -161,7 +164,7 @@ $(SLICE_WORK)/results/$(PLATFORM)/clct_slice/$(1)/5_eco_in.odb: $(2)/6_final.odb
 $(SLICE_WORK)/results/$(PLATFORM)/clct_slice/$(1)/6_final.odb: \
         $(SLICE_WORK)/results/$(PLATFORM)/clct_slice/$(1)/5_eco_in.odb flow/common/eco.tcl flow/common/corner_rc.tcl
 	$$(SLICE_ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-	    SETUP_SLACK_MARGIN=$(ECO_MARGIN) ECO_SPEF_SLOW=$$(@D)/eco_slow.spef ECO_SPEF_FAST=$$(@D)/eco_fast.spef run
+	    SETUP_SLACK_MARGIN=$(ECO_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF_SLOW=$$(@D)/eco_slow.spef ECO_SPEF_FAST=$$(@D)/eco_fast.spef run
 	test -f $$(@D)/6_1_fill.odb
 	$$(SLICE_ORFS) FLOW_VARIANT=$(1) do-6_report
 endef

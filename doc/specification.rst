@@ -466,7 +466,7 @@ Gate                         Registers                                   Flops  
 ===========================  ==========================================  =====  =====================================  ========================
 
 In the top, the groups below are gated besides the configuration registers
-and mask words of the ``pclk`` domain (section Configuration).
+and mask words (section Configuration).
 
 ===========================  ==========================================  =====  =====================================  ========================
 Gate                         Registers                                   Flops  Enable                                 Loads in
@@ -510,11 +510,13 @@ Scan capture       ``scan_en`` is low, and each gate follows its enable,
                    flop captures only when that state enables its gate.
 =================  ===========================================================
 
-Each gate sits at the root of its subtree. Its clock pin hangs on the trunk
-beside the region taps, and the layout flow balances every gated subtree
-against the taps' subtrees, so the gate's clock pin leads its registers by
-the subtree's insertion delay and the gating check has the period less that
-advance.
+Each gate sits at the root of its subtree. In a slice the gate's clock pin
+hangs on the trunk beside the region taps, and the layout flow balances every
+gated subtree against the taps' subtrees, so the gate's clock pin leads its
+registers by the subtree's insertion delay and the gating check has the
+period less that advance. In the top the gates are leaves of the register
+tree, as the configuration gates have been since release 1.0, and the tree
+builder balances their subtrees against the other leaves.
 
 Clocks and resets
 =================

@@ -74,5 +74,48 @@ Clock network power, default activity (typ)     14.14 mW      11.43 mW
 The power figures come from ``report_power`` on the placed clock trees with
 the tool's default activity, not the workload, and serve only to compare the
 two trees. The tree is 0.2 ns longer, so the slice's clock port insertion
-grows and the top's delay line follows it. Both levels build their trees with
-cts1's settings from commit 8629cb1 on.
+grows and the top's delay line follows it.
+
+3 Run gating2
+=============
+
+Run gating2 built the slice of commit 8629cb1 from synthesis with cts1's
+settings and the ECO rounds without ``sg13g2_buf_1`` and ``sg13g2_buf_2``. The
+routed slice read -1.803 ns in ``func``, and the rounds went on as the table
+below shows (slow corner, the round's own extraction at sign-off's
+capacitance).
+
+=========  =============  ==============================================
+Round      Before repair  Note
+=========  =============  ==============================================
+1          -1.803 ns      parity path of bank 1's write data
+2          -0.068 ns
+3          -0.026 ns      its own view met +0.203 ns after repair
+=========  =============  ==============================================
+
+In an earlier pass of the same run the second round took
+``sg13g2_dlygate4sd3_1`` as a fanout buffer once the small buffers were left
+out, and the third round started at -2.338 ns. The delay cells are now left
+out as well. Each round met its 0.20 ns margin in its own view and lost 0.23
+to 0.29 ns once its new buffers were routed, so the margin is now 0.35 ns.
+
+Sign-off's ``parasitics``, ``slack``, ``clocks`` and ``electrical`` checks on
+the result found setup at -0.093 ns on one endpoint (bank 0's read data to
+the engine) and clock slews up to 306.35 ps at the typical corner, against
+150 ps, at 114 of 2,416 clock pins, all under gates. ``CTS_ARGS`` had replaced
+the flow's own ``-sink_clustering_enable`` and ``-repair_clock_nets``, so the
+gated nets were built as bare H-trees whose last ``sg13g2_buf_8`` drove 7
+registers over up to 120 x 280 um. Both flags are now given.
+
+4 Top register tap
+==================
+
+The top was first laid out with its ungated registers behind one tap and the
+gates on the trunk beside it, as in the slice. The register tree's mean
+arrival came to 3.35 to 3.71 ns at the slow corner before the delay line,
+while the slices' clock pins stood at about 0.86 ns and needed a lead of
+2.17 ns, so the top's registers were about 0.5 ns late and the delay line
+could not bring them back. Timing repair after the tree read -2.45 ns at
+``u_slice3/rst_n`` with 1,025 endpoints missing, and the run was stopped. The
+top keeps release 1.1's clock flow and stock tree buffers, and its new gates
+are leaves of the register tree like the register file's 29 gates.

@@ -102,6 +102,90 @@ foreach bank {0 1 2 3} {
 }
 
 # ============================================================================
+# Spread leaves
+# ============================================================================
+
+# The tree builder clusters the sinks of large nets only, so the smaller
+# gated nets end in tree buffers that drive up to 8 registers spread over
+# 120 x 280 um, whose routed slews reached 298 ps at the typical corner
+# against 150 ps (runs/signoff_run7.rst). The registers of such a net, one
+# not driven by a cluster's leaf buffer, are cut in halves along the longer
+# side until each part spans at most the cluster diameter, and each part
+# gets a leaf buffer of its own at its centre. The tree builder's dummy
+# loads stay where they are.
+set leaf_cell sg13g2_buf_4
+set leaf_span 50.0
+
+proc leaf_parts {loads span} {
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] == 1 || $width + $height <= $span} {
+        return [list $loads]
+    }
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $index $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [leaf_parts [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                   [leaf_parts [lrange $sorted $half end] $span]]
+}
+
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            if {[string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+                set leaf 0
+                break
+            }
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[string match clkload* [[$iterm getInst] getName]]} {
+            continue
+        }
+        if {![$master isSequential] || [$master isBlock] || [$master getName] eq "sg13g2_slgcp_1"} {
+            set leaf 0
+            break
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $iterm [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    }
+    if {!$leaf || [llength $loads] < 2} {
+        continue
+    }
+    set parts [leaf_parts $loads $leaf_span]
+    if {[llength $parts] == 1} {
+        continue
+    }
+    set number 0
+    foreach part $parts {
+        set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
+        set name "[$net getName]_leaf_$number"
+        set branch [odb::dbNet_create $block $name]
+        $branch setSigType CLOCK
+        foreach load $part {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        add_stage "${name}_buffer" $leaf_cell $x $y $net $branch
+        incr number
+    }
+    incr split
+}
+puts "Spread leaves: $split leaf nets split"
+detailed_placement
+global_connect
+
+# ============================================================================
 # Region and gate balance
 # ============================================================================
 
