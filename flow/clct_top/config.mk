@@ -89,6 +89,10 @@ SLICE_INSERTION ?= $(PROJECT_ROOT)/build/clct_top/slice_insertion.txt
 export SLICE_INSERTION
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+# With the tree builder's own cluster diameter the register tree of
+# signoff_run8 saw a sink region of height 0 and put buffers in the channels
+# between slices, which detailed placement could not legalize (DPL-0036).
+export CTS_CLUSTER_DIAMETER   = 60
 export PRE_CTS_TCL            = $(TOP_FLOW)/clock_taps.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
