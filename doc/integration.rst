@@ -12,22 +12,27 @@ TROUTDALE-CLCT Integration Notes
 Block in the chip
 =================
 
-TROUTDALE-CLCT is a hard block of 4,026.24 x 2,029.86 um in IHP SG13G2 (run
-signoff_run3). It sits on a muon endcap chamber board beside the link
-deserializer, which abuts its south edge, delivers the comparator hits of one
-chamber and takes back two trigger primitives per crossing. APB, scan and test
+TROUTDALE-CLCT is a hard block in IHP SG13G2 of 4,026.24 x 1,988.28 um in
+release 1.2 (run signoff_run7, not signed off) and 4,026.24 x 2,029.86 um in
+releases 1.0 and 1.1 (run signoff_run3). It sits on a muon endcap chamber
+board beside the link deserializer, which abuts its south edge, delivers
+the comparator hits of one chamber and takes back two trigger primitives per
+crossing. APB, scan and test
 pins are on the west edge. The north and east edges carry no signal pins. The
 block is delivered as the top ``clct_top``, which contains four instances of
 the hardened slice ``clct_slice`` and 16 SRAM macros.
 
-The four slices (980.16 x 1,761.48 um each) stand in a row along the north
-edge, ``u_slice0`` at the west, with plain channels of 29.76 to 30.24 um
-between them. The top's own logic fills a band of 249.48 um along the south
-edge, under the slices.
+The four slices stand in a row along the north edge, ``u_slice0`` at the
+west, with plain channels between them. The top's own logic fills a band
+along the south edge, under the slices. In releases 1.0 and 1.1 each slice
+is 980.16 x 1,761.48 um, the channels are 29.76 to 30.24 um and the band is
+249.48 um tall. Release 1.2's figures are in section Release 1.2.
 
 The ports, registers and their behaviour are specified in the *TROUTDALE-CLCT
 Interface Specification*. These notes cover what the chip must provide, what
-it receives and what the hand-off contains.
+it receives and what the hand-off contains. Figures that name the run
+signoff_run3 or signoff_run6 are those of release 1.0 or 1.1, and section
+Release 1.2 lists the figures that release 1.2 changes.
 
 Pins
 ====
@@ -129,6 +134,11 @@ and changes each delay stage between ``sg13g2_dlygate4sd1_1`` and
 worst error (``runs/signoff_run2.rst``). ``make check-top-clock`` then holds
 each slice clock pin to within 0.125 ns of that lead at both corners.
 
+In release 1.2 the top's registers hang behind one register tap and the
+clock gates sit at the roots of their own subtrees, all on the tree behind
+the delay line. ``flow/common/clock_balance.tcl`` brings the gated subtrees
+and the tap's subtree to one mean arrival, so the delay line serves them all.
+
 The table below gives the figures of the ECO'd top of release 1.1 in the
 signing run signoff_run6, in ``func`` mode, on sign-off's extraction of the
 routed top (``make check-top-clock``). The lead is the top registers' mean arrival after each
@@ -151,7 +161,8 @@ tree does. In the flat run of signoff_run6 the top's registers arrive at
 slices there. An earlier insertion figure of 2.048 ns carried the slice SDC's
 driving cell on the clock port, which the top's trunk does not have, and put
 the slice registers 0.36 to 0.39 ns ahead of the top's at slow
-(``runs/top_run2.rst``).
+(``runs/top_run2.rst``). Release 1.2's insertion and lead are in section
+Release 1.2.
 
 ``pclk`` has its own tree, which serves the APB slave alone.
 
@@ -241,6 +252,12 @@ side includes the setup time and the setup uncertainty. ``test_mode`` and
 The table is that of release 1.0. In the flat run of the ECO'd top of
 signoff_run6 every entry lies within 0.025 ns of it, and the largest change
 is the hold slack of ``cand_*`` and ``stat_*``, 0.023 ns less at slow.
+In the flat run of release 1.2, that of signoff_run7's own checks, every
+group meets timing, with setup slack of at least +0.956 ns at slow
+(``scan_out``) and hold slack of at least +0.190 ns (``scan_in`` at fast).
+Against the table the largest change is ``cand_*``, whose top side takes
+4.246 ns against its budget of 2.911 ns while its slice side falls to
+1.737 ns, which leaves +2.334 ns of setup slack at slow.
 
 .. list-table::
    :header-rows: 1
@@ -424,9 +441,10 @@ The static IR-drop limit of 3% a rail is shared between the levels, since the
 top's drop to a slice's straps and the slice's own drop add. Each level gets
 1.5%, which is the limit of its own sign-off run, and ``make check-ir-split``
 (scripts/ir_split.py) adds the two sign-off figures of each rail and holds
-them to both limits. The figures below are those of the signing run
-signoff_run6 with the ECO'd top, each slice drawing its own sign-off power of
-62.5 mW in the top's run.
+them to both limits. The figures below are those of release 1.1 in the
+signing run signoff_run6 with the ECO'd top, each slice drawing its own
+sign-off power of 62.5 mW in the top's run. Release 1.2's figures are in
+section Release 1.2.
 
 ======  =========  =======  =======  =========
 Rail    Slice (%)  Top (%)  Sum (%)  Limit (%)
@@ -451,7 +469,9 @@ placement. It takes the flops of each clock domain in rows of 40 um, west to
 east and back, and cuts them into equal chains. The chains are listed below
 with their lengths in the routed databases of release 1.1 in the signing run
 signoff_run6, which the scan shift simulation measured again. The ECO of
-release 1.1 put its 18 flops on chain 17 (``runs/eco1.rst``).
+release 1.1 put its 18 flops on chain 17 (``runs/eco1.rst``). Release 1.2
+stitches the top's chains again from its own placement, and its longest
+chain is in section Release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +518,8 @@ release 1.1 put its 18 flops on chain 17 (``runs/eco1.rst``).
      - 87
      - APB slave, west end of the band
 
-The chains hold 12,058 flops, 2,416 in each slice and 2,394 in the top. Chain
+In release 1.1 the chains hold 12,058 flops, 2,416 in each slice and 2,394
+in the top. Chain
 ``c`` of slice ``s`` runs from top pin ``scan_in[4s+c]`` through the slice's
 ``scan_in[c]`` and ``scan_out[c]`` to top pin ``scan_out[4s+c]``. Every scan
 input has a buffer at its port, and no chain ends on the first stage of a
@@ -517,12 +538,16 @@ The chains are shifted as follows:
 #. Change ``scan_in`` away from the rising edge and read ``scan_out`` before
    the next one. The shift simulation changes the inputs on the falling edge
    and reads the outputs on the next falling edge.
-#. Shift 781 cycles to load or unload every chain.
+#. Shift as many cycles as the longest chain holds flops, 781 in release 1.1
+   and 770 in release 1.2, to load or unload every chain.
 
 ``make scan-shift-top`` and ``make scan-shift-slice`` trace each chain through
 the routed netlist, then shift a marker and a pseudo-random pattern of twice
 its length through every chain. Both pass on the netlists of the signing
-run signoff_run6 (``runs/excerpts/signoff_run6_scan_shift.txt``).
+run signoff_run6 (``runs/excerpts/signoff_run6_scan_shift.txt``). On the
+netlists of release 1.2 in signoff_run7 both pass as well, with chains of
+604 flops in the slice and 770, 770, 768 and 87 flops in the top's own
+chains (``runs/excerpts/signoff_run7_scan_shift.txt``).
 
 Capture
 -------
@@ -558,10 +583,12 @@ run as follows:
    ``BIST_FAIL_MAP`` keeps the result until the next entry.
 
 The test takes 5,134 cycles on the routed netlists of release 1.1 in the
-signing run signoff_run6 (``make bist-netlist``) and on the RTL (bench test ``mbist`` in
-its sign-off runs). The test overwrites the history that the delayed
-classes read, and no primitive is sent from the rise of ``mbist_en`` until the
-pipeline has drained after it falls. The delayed classes return once the
+signing run signoff_run6 (``make bist-netlist``) and on the RTL (bench test
+``mbist`` in its sign-off runs). In release 1.2 it takes 5,134 cycles on the
+RTL and on the routed netlists (signoff_run7).
+The test overwrites the history that the delayed classes read, and no
+primitive is sent from the rise of ``mbist_en`` until the pipeline has
+drained after it falls. The delayed classes return once the
 history has filled again, which takes one crossing more than their lateness.
 With bit 1 of ``CONTROL`` set, every bank must fail.
 
@@ -711,15 +738,103 @@ stops the hand-off.
      - ``make four-state``
      - ``simulation/four_state.log``
 
+Release 1.2
+-----------
+
+Release 1.2 is a new RTL revision with clock gates for power, built from RTL
+to GDS at both levels (TROUTDALE-CLCT Specification, section Clock gating),
+and it includes release 1.1's ``TRIGGER_COUNT``. Ports, pin order, pin
+edges, clocks, modes, resets, block budgets, timing exceptions, the register
+map and the grid's layers are those of release 1.1, and ``constraints/`` is
+unchanged. A gated register loads in exactly the cycles in which it changed
+before, so no port sees a change. ``scan_en`` forces every gate on in
+``shift`` (section Mode pins). The slice's outline is derived again at the
+54% starting utilization from the smaller netlist, so its height and the
+block's outline change. ``make views`` writes both levels' views to
+``build/LEVEL/views/`` and ``make handoff`` gathers them. The table below
+states which views change at each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 12 52
+
+   * - View
+     - Slice in 1.2
+     - Top in 1.2
+     - Reason
+   * - GDS
+     - changed
+     - changed
+     - the gated netlist, placed, clocked and routed again
+   * - Netlists for timing and for LVS
+     - changed
+     - changed
+     - the clock gates, the removed enable multiplexers and a clock tree of
+       ``sg13g2_buf_8`` with ``sg13g2_buf_4`` at the leaves
+   * - Liberty, each corner
+     - changed
+     - changed
+     - the arcs, the cell area and the slice's clock insertion
+   * - SPEF, each corner
+     - changed
+     - changed
+     - every net routed again
+   * - LEF
+     - changed
+     - changed
+     - the outline, and at the top one TopMetal2 ``VSS`` strap fewer (33
+       in place of 34). Pins, pin order, pin edges and pin centres are
+       kept. The 201 signal pins of the slice and the 421 of the top keep
+       release 1.1's names, layers and coordinates (signoff_run7).
+   * - SDC of each mode
+     - changed in one name
+     - changed in one name per clock
+     - written from ``constraints/``, which release 1.2 does not change.
+       The port delays name as reference the register clock pin nearest the
+       clock's mean arrival, which the new layout picks
+       (``u_rows.delayed2_previous[135]`` in the slice,
+       ``u_apb.address[4]`` and ``u_regfile.parity_events[13]`` in the
+       top). Every other line equals release 1.1's (signoff_run7).
+
+The figures that release 1.2 changes for the chip are listed below against
+release 1.1. The release 1.1 column is the signing run signoff_run6
+(``runs/release-1.1.rst``), and the release 1.2 column the runs
+signoff_run7 and signoff_run8, neither of which signed off
+(``runs/release-1.2.rst``).
+
+============================================  ===================  =========================
+Figure                                        Release 1.1          Release 1.2
+============================================  ===================  =========================
+Block outline (um)                            4,026.24 x 2,029.86  4,026.24 x 1,988.28 (signoff_run7)
+Slice outline (um)                            980.16 x 1,761.48    980.16 x 1,719.90 (signoff_run7)
+South band height (um)                        249.48               249.48 (signoff_run7)
+Channels between slices (um)                  29.76 to 30.24       29.76 to 30.24 (signoff_run7)
+Slice insertion delay, slow and fast (ns)     1.647 and 0.768      2.191 and 0.968 (signoff_run7, after the top's clock tree)
+Slice clock lead less insertion, slow (ns)    +0.006 to +0.081     -0.095 to -0.032 (signoff_run7)
+Slice clock lead less insertion, fast (ns)    -0.095 to -0.040     -0.074 to -0.041 (signoff_run7)
+Flat setup slack, slow (ns)                   +0.109               +0.302 (signoff_run7)
+Flat hold slack, fast (ns)                    +0.064               +0.033 (signoff_run7)
+Longest ``clk`` chain of the top (flops)      781                  770 (signoff_run7)
+BIST on the routed netlists (cycles)          5,134                5,134 (signoff_run7)
+Power at the workload, a slice (mW)           62.5                 48.9 (signoff_run7) and 50.7 (signoff_run8)
+Power at the workload, the block (mW)         270.8                216.05 (signoff_run7)
+Slice's static IR drop, VDD and VSS (%)       0.099 and 0.102      0.128 and 0.155 (signoff_run7)
+Top's static IR drop, VDD and VSS (%)         0.291 and 0.223      0.248 and 0.193 (signoff_run7)
+============================================  ===================  =========================
+
+The project's power goals are 56.0 mW a slice and 257.2 mW for the block,
+which is 5% below release 1.1's 270.77 mW (``runs/power1.rst``).
+
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0's routed top with the ECO that adds
-``TRIGGER_COUNT`` (``runs/eco1.rst``), and its slice is release 1.0's.
-``make top-eco-views`` writes the ECO'd top's views to
-``build/clct_top/views_eco1/``, and ``make handoff`` gathers them with the
-slice's (``make handoff-1.0`` gathers release 1.0). The table below states
-which of the top's views the ECO changes.
+Release 1.1 was release 1.0's routed top with the ECO that added
+``TRIGGER_COUNT`` (``runs/eco1.rst``), and its slice was release 1.0's. At
+commit 081ef3c ``make top-eco-views`` wrote the ECO'd top's views to
+``build/clct_top/views_eco1/``, and ``make handoff`` gathered them with the
+slice's. The ECO flow and those targets are retired since commit 545a448,
+and the README (section Releases) names the commands that rebuild each
+release. The table below states which of the top's views the ECO changed.
 
 .. list-table::
    :header-rows: 1
@@ -803,10 +918,10 @@ the chip. The table below lists what in the project reads each slice view.
      - no check
 
 Flat timing links the hand-off netlists of both levels and reads each
-level's sign-off extraction of the corner (``build/signoff/LEVEL/parasitics/``,
-and ``build/signoff/clct_top_eco1/parasitics/`` for the ECO'd top), which
-``make handoff`` delivers as the SPEF of each level. Of the top's views,
-flat timing reads the netlist for timing. The top's sign-off run reads its
+level's sign-off extraction of the corner (``build/signoff/LEVEL/parasitics/``),
+which ``make handoff`` delivers as the SPEF of each level. Release 1.1 read
+the ECO'd top's from ``build/signoff/clct_top_eco1/parasitics/``. Of the
+top's views, flat timing reads the netlist for timing. The top's sign-off run reads its
 routed database and GDS, and the top's scan and BIST simulations read the
 flow's own netlist of the top. No check reads the top's LEF, Liberty, netlist
 for LVS or mode SDCs, nor the slice's netlist for LVS or mode SDCs.
@@ -814,11 +929,27 @@ for LVS or mode SDCs, nor the slice's netlist for LVS or mode SDCs.
 Known limits
 ============
 
-Release 1.1 is signed off on the build of run signoff_run6, at the slice,
-release 1.0's top and the ECO'd top, and ``signoff/pending`` is empty.
-Figures below that name signoff_run3 are those of release 1.0, whose slice
-release 1.1 keeps. The table below lists what the hand-off
-rests on and what has not been run, each with its reason.
+Release 1.1 was signed off on the build of run signoff_run6, at the slice,
+release 1.0's top and the ECO'd top. Release 1.2 is not signed off. In
+signoff_run7 (commit 8ef218e) the slice's whole run ended in SIGNOFF FAIL with
+27 checks passed and two failed, hold by -0.006 ns at fast from ``scan_in[1]``
+and clock slew of 298.5 ps against 150 ps at 44 gated clock pins, while setup
+was met by +0.302 ns and the slice drew 48.9 mW against the goal of 56.0 mW.
+DRC, LVS, IR, equivalence, gate simulation, coverage and mutants passed. In
+signoff_run8 (commit 706bd4b) every slice check that finished passed except
+slack (setup -1.133 ns at slow, hold -0.060 ns at fast), clocks (port skew
+0.582 ns against 0.5 ns) and electrical (slew 3.194 ns against 2.507 ns and
+447 fF against 300 fF on a channel net rerouted by the second ECO round), and
+the top's clock tree stage failed in detailed placement (DPL-0036), so its top
+was never built. The top of signoff_run7's build, signed off in a
+continuation of that run, ended in SIGNOFF FAIL with 29 checks passed and
+only ``levels`` failed, because the slice's report says FAIL. It met setup
+by +0.592 ns and hold by +0.033 ns at fast, the block drew 216.05 mW against
+the goal of 257.2 mW (release 1.1: 270.77 mW), and every own check passed on
+that build. Open items stand in ``tb/pending``. Figures below
+that name signoff_run3 are those of release 1.0, whose slice release 1.1 kept.
+The table below lists what the hand-off rests on and what has not been run,
+each with its reason.
 
 .. list-table::
    :header-rows: 1
@@ -863,8 +994,18 @@ rests on and what has not been run, each with its reason.
        those assertions.
    * - Slice power
      - The slice's Liberty view carries no power. The top's power and IR-drop
-       runs of signoff_run3 count each slice at 62.5 mW, the figure of the
-       slice's own sign-off run.
+       runs count each slice at the figure of the slice's own sign-off run,
+       62.5 mW in signoff_run3, and in release 1.2 48.9 mW in signoff_run7
+       and 50.7 mW in signoff_run8.
+   * - Power figures
+     - Power is computed at the typical corner in ``func`` from the
+       workload's activity, simulated without cell delays, so glitch power is
+       left out. The bank power rests on the kit's typical bank Liberty
+       (``runs/power1.rst``).
+   * - Clock gate stuck open
+     - A gate whose enable is stuck on changes no port, register or cycle,
+       only power, so the bench cannot see it. One slice mutant of this kind
+       survives and stands in ``tb/pending`` (``runs/mutants.rst``).
    * - Hand-off SPEF
      - The SPEF views are the flow's extraction with scaled capacitance, and
        the Liberty views are written from them. Flat timing reads the sign-off

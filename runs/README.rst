@@ -316,6 +316,105 @@ estimate until extraction.
      - 0 (router), both tops clean with the extra rules (1,211 and 1,222 s)
      - 6,829 + 166 added
      - signing run of release 1.1
+   * - power1
+     - clct_slice, clct_top_eco1
+     - signoff_run6's sign-off inputs (867b387), breakdown scripts of 8629cb1
+     - power breakdown of both sign-off power runs
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 17,546 a slice, 6,829 + 166 added in the top
+     - 62.51 mW a slice, 270.77 mW in all, clock network 78.64 mW of it (runs/power1.rst)
+   * - gating1
+     - clct_slice
+     - working tree before 8629cb1, first gated RTL
+     - routed, ECO round 2 stopped
+     - +0.374 placed, +0.086 after the clock tree and +0.004 at global route, then -0.676 routed, -0.988 after ECO round 1 and -1.45 in round 2's report
+     - not recorded
+     - not recorded
+     - none at global route
+     - not recorded
+     - not recorded
+     - ECO rounds diverged, since repair timed its new buffers without wire, fixed in flow/common/eco.tcl
+   * - cts1
+     - clct_slice
+     - RTL of gating1, clock tree of ``sg13g2_buf_8`` with ``sg13g2_buf_4`` leaves
+     - global route
+     - +0.153 after the clock tree, +0.073 at global route (gating1 +0.086 and +0.004)
+     - not recorded
+     - +0.046 after the clock tree
+     - not recorded
+     - not run
+     - not recorded
+     - clock network 11.43 mW a slice after the clock tree at default activity, 14.14 mW in gating1
+   * - gating2
+     - clct_slice
+     - working tree before 8ef218e, cts1's tree, ECO rounds without the two smallest buffers
+     - routed and repaired, stopped before the top
+     - -1.803 routed, -0.068 and -0.026 before ECO rounds 2 and 3, -0.093 at sign-off
+     - not recorded
+     - +0.051 at sign-off
+     - none at global route
+     - not run
+     - 14,537
+     - clock slews up to 306 ps at typ on 114 gated clock pins, since CTS_ARGS dropped sink clustering; fixed in 8ef218e
+   * - toptap1
+     - clct_top
+     - working tree before 8ef218e, register tap beside the gates, on gating2's slice
+     - clock tree
+     - -2.45 in the tree's timing repair, 1,025 endpoints
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 6,932
+     - top registers about 0.5 ns after the slices' lead; the top keeps release 1.1's clock flow
+   * - signoff_run7
+     - clct_slice
+     - 8ef218e, ``make signoff`` in one call from an empty build
+     - GDS, whole sign-off run (SIGNOFF FAIL on slack and clocks, 27 passed)
+     - +0.302
+     - 0.000
+     - -0.006 at fast (``scan_in[1]``)
+     - not recorded (routing passed)
+     - 0 (router), kit deck clean in 1,461 s
+     - 15,863
+     - die 980.16 x 1,719.90 um; clock slew 298.5 ps at 44 gated clock pins; 48.895 mW
+   * - signoff_run7
+     - clct_top
+     - 8ef218e, continuation in the same build after the run was stopped
+     - GDS, whole sign-off run (SIGNOFF FAIL on levels only, since the slice's report says FAIL, 29 passed); every own check passes
+     - +0.592; flat +0.302
+     - 0.000
+     - +0.033 at fast, flat +0.033 at fast
+     - 0 at global route
+     - 0 (router), kit deck with the extra rules clean in 1,085 s
+     - 7,453
+     - die 4,026.24 x 1,988.28 um; 216.05 mW in all against the goal of 257.2 mW
+   * - signoff_run8
+     - clct_slice
+     - 706bd4b, ``make signoff`` in one call from an empty build
+     - GDS, whole sign-off run stopped before drc ended (slack, clocks and electrical failed, 24 passed)
+     - -1.133
+     - not recorded
+     - -0.060 at fast (``bist_addr[6]``)
+     - not recorded (routing passed)
+     - 0 (router), kit deck not finished
+     - not recorded
+     - channel net of ECO round 2 at 447.2 fF; 50.71 mW summed from the power run's instances
+   * - signoff_run8
+     - clct_top
+     - 706bd4b
+     - clock tree, failed in detailed placement (DPL-0036)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 3 tree buffers in the channels between slices; cluster diameter of 60 um since (runs/signoff_run8.rst)
 
 2 Sizing
 ========
@@ -352,4 +451,6 @@ with the same RTL and flow. The counts below leave out the synthesis buffers.
      - 98,198
 
 Three templates come nearest the specification's 17,000 cells a slice, so
-``NUM_TEMPLATES`` is 3 from then on. Each run of the table has a record of its own in this folder.
+``NUM_TEMPLATES`` is 3 from then on. Each run of the table has a record of its
+own in this folder, and gating1, cts1, gating2 and toptap1 share
+``runs/gating1.rst``.

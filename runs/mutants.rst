@@ -428,3 +428,71 @@ increment of ``TRIGGER_COUNT`` (Interface Specification, section Trigger
 counter), and the same change is caught through the other three counters,
 which share the module. The hand-made mutants were not run again on the
 second form.
+
+Release 1.2
+===========
+
+The mutants of the gated RTL of release 1.2 were drawn in the CI runs on the
+development build at commit 8629cb1, run on the working tree that became
+that commit, with the locked bench (``make ci``). Both mutant checks passed
+2 of 2 items, the top in 222 seconds and the slice in 137 seconds, and
+coverage passed at both levels. Draw numbers follow the changed RTL, so they
+differ from those of the earlier runs. The survivors are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Place
+     - Change
+     - Status
+   * - clct_top
+     - all 14
+     - ``rtl/top/clct_top_window.sv``
+     - ``win_phase`` of slice 3's staging register loses its reset
+     - as top draw 12 before, argued
+   * - clct_top
+     - control 101
+     - ``rtl/slice/clct_slice_control.sv`` line 102
+     - ``u_slice1.u_control.slot`` loses its reset
+     - new, argued below
+   * - clct_top
+     - control 103
+     - ``rtl/slice/clct_slice.sv`` line 73
+     - ``test_mode`` stuck at 1 as the condition of slice 1's reset
+       multiplexer
+     - as top control 100 before, argued
+   * - clct_slice
+     - all 15
+     - ``rtl/slice/clct_slice.sv`` line 142
+     - ``!core_rst_n`` stuck at 1 in the enable of the BIST port register
+       gate
+     - new, argued below, in ``tb/pending``
+   * - clct_slice
+     - control 94, 101
+     - ``rtl/slice/clct_slice_channel.sv``
+     - ``pin_bist_ren`` stuck at 1 in banks 3 and 0
+     - as slice control 94 and 102 before, argued
+
+The three survivors seen before are argued in section Remaining survivors.
+Those arguments still hold, since a gated register loads in exactly the
+cycles in which it changed before (TROUTDALE-CLCT Specification, section
+Clock gating), the ``A_BIST_REN`` pin register stays ungated, and the BIST
+compare still reads the read register only in the cycle after a March read.
+With ``pin_bist_ren`` stuck at 1 the bank also draws BIST read energy in
+``func``, which only the power figure shows.
+
+**Top, control 101.** The slot counter of slice 1 loses its reset and
+starts from any value. The counter only positions the ring. Reads use the
+slot less the lateness and writes use the slot, so every address moves by
+the same offset, and each read still returns the row written that many
+crossings before. The fill counts, not the slot, decide whether a class is
+valid. No port changes in a two-state run from any start value, and only a
+four-state run would show unknown addresses. It needs no better test.
+
+**Slice, all 15.** The BIST port register gate of the slice then stays open
+in every cycle. That changes no register value, port or cycle, only power,
+so the locked bench cannot see it. ``tb/pending`` lists it with the test
+that would catch it: a bench check that counts the edges of each gated clock
+outside its enable, or a power bound for each gate.

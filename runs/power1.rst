@@ -279,3 +279,102 @@ the workload in ``func`` mode at the typical corner was broken down, as in
 sign-off. The activity comes from a simulation without cell delays, so
 glitch power is left out here as in the sign-off runs. The bank power rests
 on the kit's typical bank Liberty and is an estimate in the same way.
+
+2 Release 1.2 candidates
+========================
+
+Two runs of ``make signoff`` built the gated design of release 1.2, and
+neither signed off (``runs/release-1.2.rst``). The sign-off power run of
+each slice gives the figures below, at the workload in ``func`` mode at the
+typical corner as in section 1. The power run of signoff_run8 wrote its
+instances but no report, since the run was stopped, so its slice figure is
+the sum of the instances. The split of signoff_run7 comes from ``make
+power-breakdown POWER_LEVEL=clct_slice`` and ``POWER_LEVEL=clct_top`` in the
+continuation of that run, which read its sign-off folders (exit status 0 at
+09:53:40 and 09:53:55 UTC).
+
+========================  =============  ======================  ============  =====
+Figure (mW)               Release 1.1    signoff_run7            signoff_run8  Goal
+                          signoff_run6   (8ef218e)               (706bd4b)
+========================  =============  ======================  ============  =====
+slice                     62.51          48.895                  50.71         56.0
+slice clock network       16.99          9.018                   not split
+slice flops               13.03          8.501                   not split
+slice banks               28.75          28.754                  not split
+slice combinational       3.75           2.622                   not split
+top's own cells           20.71          20.475                  not built
+core                      270.77         216.053                 not built     257.2
+========================  =============  ======================  ============  =====
+
+The breakdown's split of the slice equals the sign-off tool's own to the
+last digit. Against release 1.1 a slice saves 13.62 mW in
+signoff_run7, more than the 6.73 mW that section 1.7 estimated for the gates
+alone. Release 1.2 also changed the clock tree buffers, so the two savings
+are not separated here. Both slices meet the goal of 56.0 mW. The core
+draws 216.05 mW in signoff_run7, under its goal of 257.2 mW and 54.71 mW
+(20.2%) below release 1.1. The top's sign-off run counts each slice with
+the 48.89 mW of its own run, so 20.47 mW + 4 x 48.89 mW gives the
+216.05 mW that it recorded.
+
+The top's ``report_power`` in signoff_run7 reads as follows.
+
+::
+
+   Group                    Internal    Switching      Leakage        Total
+                               Power        Power        Power        Power (Watts)
+   ------------------------------------------------------------------------
+   Sequential           7.609588e-03 4.319260e-04 1.640051e-06 8.043154e-03  39.3%
+   Combinational        7.069448e-03 5.359747e-03 2.200070e-06 1.243139e-02  60.7%
+   Clock                -8.612459e-10 0.000000e+00 3.659078e-09 2.797832e-09   0.0%
+   Macro                0.000000e+00 0.000000e+00 0.000000e+00 0.000000e+00   0.0%
+   Pad                  0.000000e+00 0.000000e+00 0.000000e+00 0.000000e+00   0.0%
+   ------------------------------------------------------------------------
+   Total                1.467894e-02 5.791676e-03 3.843673e-06 2.047446e-02 100.0%
+                               71.7%        28.3%         0.0%
+
+The table below gives the kinds of section 1.3 for signoff_run7.
+
+==================  ===========  ===========  ============  =====
+Kind                Slice (mW)   Top own      Core (mW)     Core
+                                 (mW)                       share
+==================  ===========  ===========  ============  =====
+banks               28.7541      0            115.0165      53.2%
+flops               8.5007       8.0432       42.0458       19.5%
+clock network       9.0184       11.2106      47.2841       21.9%
+combinational       2.6215       1.2208       11.7069       5.4%
+total               48.8947      20.4746      216.0533      100%
+==================  ===========  ===========  ============  =====
+
+The clock network by role is listed below against section 1.4. Dummy loads
+are counted as there, on leaf nets and on trunk nets.
+
+=============================  ======  ===========  ======  ===========
+Role in signoff_run7           Slice   Slice        Top     Top
+                               cells   (mW)         cells   (mW)
+=============================  ======  ===========  ======  ===========
+leaf buffers                   500     4.5198       452     5.8714
+dummy loads on leaf nets       212     0.2998       57      0.1074
+trunk buffers                  307     4.1047       293     5.1538
+dummy loads on trunk nets      6       0.0010       0       0
+clock gates                    18      0.0932       33      0.0780
+total                          1,043   9.0184       835     11.2106
+=============================  ======  ===========  ======  ===========
+
+In the slice the leaf buffers fall from 10.04 to 4.52 mW and the trunk from
+5.95 to 4.10 mW. The top's clock network rises from 10.68 to 11.21 mW with
+91 more cells, so its own cells save only 0.23 mW. Its gated groups draw
+the figures below in flop and leaf power, against section 1.6.
+
+=============================  =====  ============  ============
+Top group                      Flops  Release 1.1   signoff_run7
+                                      (mW)          (mW)
+=============================  =====  ============  ============
+candidate register             114    1.0873        0.6424
+sorter result                  62     0.6014        0.3328
+primitive data                 32     0.3700        0.3463
+BIST address, data, expected   11     0.1002        0.0002
+=============================  =====  ============  ============
+
+The four groups save 0.84 mW. The other groups of the top stay within
+0.1 mW of section 1.6 each. The staging groups, which load in every cycle,
+stay ungated.
