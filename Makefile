@@ -137,22 +137,29 @@ slice-final: slice-route
 
 # The routed slice is repaired against its own extraction at sign-off's
 # corner capacitance, in three rounds. Each round's new buffers are timed
-# with estimated wires, which miss the route round a bank, so each further
-# round repairs what the last one's extraction shows. The last round is the
-# flow variant "eco", which the sign-off configuration reads. In the first
-# gated slice each round met its 0.20 ns margin in its own view and lost
-# 0.23 to 0.29 ns once its buffers were routed (runs/gating1.rst).
-SLICE_ECO1 := $(SLICE_WORK)/results/$(PLATFORM)/clct_slice/eco1
-SLICE_ECO2 := $(SLICE_WORK)/results/$(PLATFORM)/clct_slice/eco2
-SLICE_ECO  := $(SLICE_WORK)/results/$(PLATFORM)/clct_slice/eco
+# with wires estimated from placement, which miss the route round a bank, so
+# each further round repairs what the last one's extraction shows. In the
+# first gated slice each round met its 0.20 ns margin in its own view and
+# lost 0.23 to 0.29 ns once its buffers were routed (runs/gating1.rst). A
+# round can also lose: in signoff_run8 the second round's routing took a
+# channel net round bank 0 (0.09 to 0.38 pF) and its setup from +0.07 to
+# -1.24 ns, which the third round could not buffer. Each round is therefore
+# scored at both corners in every mode of the slice, and the best one, with
+# no electrical miss first and then the largest worst slack, becomes the
+# flow variant "eco", which the sign-off configuration reads.
+SLICE_ECO_ROUNDS := eco1 eco2 eco3
+SLICE_ROUND       = $(SLICE_WORK)/results/$(PLATFORM)/clct_slice/$(1)
+SLICE_ECO        := $(SLICE_WORK)/results/$(PLATFORM)/clct_slice/eco
+SLICE_ECO_CHOICE := $(SLICE_WORK)/eco_choice.txt
 ECO_MARGIN := 0.35
 # Hold is repaired to 0.10 ns, since sign-off read a port's hold 0.056 ns
 # below the round's own view in signoff_run7.
 ECO_HOLD_MARGIN := 0.10
+ECO_SCORE_MODES := func mbist shift
 
 # One round: $(1) the variant it writes, $(2) the results folder it repairs
 define slice_eco_round
-$(SLICE_WORK)/results/$(PLATFORM)/clct_slice/$(1)/5_eco_in.odb: $(2)/6_final.odb
+$(call SLICE_ROUND,$(1))/5_eco_in.odb: $(2)/6_final.odb
 	mkdir -p $$(@D)
 	cp $(2)/6_final.odb $$@
 	cp $(2)/6_1_fill.sdc $$(@:.odb=.sdc)
@@ -161,17 +168,54 @@ $(SLICE_WORK)/results/$(PLATFORM)/clct_slice/$(1)/5_eco_in.odb: $(2)/6_final.odb
 	grep -q '^\*C_UNIT 1.12 PF' $$(@D)/eco_slow.spef
 	grep -q '^\*C_UNIT 0.88 PF' $$(@D)/eco_fast.spef
 
-$(SLICE_WORK)/results/$(PLATFORM)/clct_slice/$(1)/6_final.odb: \
-        $(SLICE_WORK)/results/$(PLATFORM)/clct_slice/$(1)/5_eco_in.odb flow/common/eco.tcl flow/common/corner_rc.tcl
+$(call SLICE_ROUND,$(1))/6_final.odb: $(call SLICE_ROUND,$(1))/5_eco_in.odb flow/common/eco.tcl flow/common/corner_rc.tcl
 	$$(SLICE_ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 	    SETUP_SLACK_MARGIN=$(ECO_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF_SLOW=$$(@D)/eco_slow.spef ECO_SPEF_FAST=$$(@D)/eco_fast.spef run
 	test -f $$(@D)/6_1_fill.odb
 	$$(SLICE_ORFS) FLOW_VARIANT=$(1) do-6_report
+
+# Worst setup and hold of each mode at each corner, one session each, and
+# electrical misses, at the capacitance that the next round reads
+$(call SLICE_ROUND,$(1))/score.txt: $(call SLICE_ROUND,$(1))/6_final.odb scripts/eco_score.tcl \
+                                    constraints/clct_slice/clct_slice.sdc $(BANK_LIBS)
+	sed '1,20s/^\*C_UNIT 1 PF$$$$/*C_UNIT 1.12 PF/' $$(@D)/6_final.spef > $$(@D)/score_slow.spef
+	sed '1,20s/^\*C_UNIT 1 PF$$$$/*C_UNIT 0.88 PF/' $$(@D)/6_final.spef > $$(@D)/score_fast.spef
+	grep -q '^\*C_UNIT 1.12 PF' $$(@D)/score_slow.spef
+	grep -q '^\*C_UNIT 0.88 PF' $$(@D)/score_fast.spef
+	for corner in slow fast; do \
+	    libs="$(SLICE_LIBS_slow)"; \
+	    if [ $$$$corner = fast ]; then libs="$(SLICE_LIBS_fast)"; fi; \
+	    for mode in $(ECO_SCORE_MODES); do \
+	        SIGNOFF_MODE=$$$$mode SCORE_CORNER=$$$$corner SCORE_LIBS="$$$$libs" SCORE_DB=$$(@D)/6_final.odb \
+	            SCORE_SPEF=$$(@D)/score_$$$$corner.spef LEVEL_SDC=constraints/clct_slice/clct_slice.sdc \
+	            openroad -no_init -threads 2 -exit scripts/eco_score.tcl > $$(@D)/score_$$$${mode}_$$$$corner.log 2>&1 & \
+	    done; \
+	done; wait
+	grep -h '^score ' $$(@D)/score_*_*.log > $$@.tmp
+	test $$$$(wc -l < $$@.tmp) -eq $$(words $(ECO_SCORE_MODES) $(ECO_SCORE_MODES))
+	mv $$@.tmp $$@
+	rm -f $$(@D)/score_slow.spef $$(@D)/score_fast.spef
+	cat $$@
 endef
 
 $(eval $(call slice_eco_round,eco1,$(SLICE_RESULTS)))
-$(eval $(call slice_eco_round,eco2,$(SLICE_ECO1)))
-$(eval $(call slice_eco_round,eco,$(SLICE_ECO2)))
+$(eval $(call slice_eco_round,eco2,$(call SLICE_ROUND,eco1)))
+$(eval $(call slice_eco_round,eco3,$(call SLICE_ROUND,eco2)))
+
+$(SLICE_ECO_CHOICE): $(foreach round,$(SLICE_ECO_ROUNDS),$(call SLICE_ROUND,$(round))/score.txt) scripts/eco_choice.py
+	python3 scripts/eco_choice.py $(foreach round,$(SLICE_ECO_ROUNDS),$(round)=$(call SLICE_ROUND,$(round))/score.txt) \
+	    > $@.tmp
+	mv $@.tmp $@
+	cat $@
+
+# The chosen round, copied as the variant "eco"
+$(SLICE_ECO)/6_final.odb: $(SLICE_ECO_CHOICE)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	round=$$(sed -n 's/^chosen //p' $<); [ -n "$$round" ] || exit 1; \
+	for file in 6_1_fill.odb 6_1_fill.sdc 6_final.def 6_final.odb 6_final.spef 6_final.v; do \
+	    cp $(SLICE_WORK)/results/$(PLATFORM)/clct_slice/$$round/$$file $(@D)/ || exit 1; \
+	done
 
 slice-eco: slice-final
 	$(MAKE) --no-print-directory $(SLICE_ECO)/6_final.gds

@@ -511,10 +511,17 @@ Scan capture       ``scan_en`` is low, and each gate follows its enable,
 =================  ===========================================================
 
 Each gate sits at the root of its subtree. In a slice the gate's clock pin
-hangs on the trunk beside the region taps, and the layout flow balances every
-gated subtree against the taps' subtrees, so the gate's clock pin leads its
-registers by the subtree's insertion delay and the gating check has the
-period less that advance. In the top the gates are leaves of the register
+hangs on the trunk beside the region taps, and the gate stands in the west
+side strip at the mean height of its registers, as a region tap does, so
+that the trunk reaches it without crossing a bank. A group whose registers
+lie in more than one region (the row groups reach from channel A to channel
+B, and the control's word and row groups from the port strip to the core)
+gets one tap a region below its gate, in the same strip, so that no gated
+wire crosses a bank either. The gate's enable net runs from its decoding
+register to the strip, at most about 0.8 mm, and has most of a cycle. The
+layout flow balances every gated subtree against the taps' subtrees, so the
+gate's clock pin leads its registers by the subtree's insertion delay and
+the gating check has the period less that advance. In the top the gates are leaves of the register
 tree, as the configuration gates have been since release 1.0, and the tree
 builder balances their subtrees against the other leaves.
 

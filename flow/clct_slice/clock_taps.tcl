@@ -88,7 +88,7 @@ foreach region $regions {
     set sinks($region) {}
 }
 # Clock gates stay on clk beside the taps, so that each sits at the root of
-# its own subtree and the trunk balances it with the taps.
+# its own subtree and the trunk balances it with the taps (see Gates below).
 set gate_cell sg13g2_slgcp_1
 foreach iterm [$clock_net getITerms] {
     if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq $gate_cell} {
@@ -117,6 +117,76 @@ foreach region $regions {
         $iterm connect $net
     }
     puts "Clock tap $region: [llength $sinks($region)] registers"
+}
+
+# ============================================================================
+# Gates
+# ============================================================================
+
+# A gate beside its group took its clock from a trunk that ran across the
+# banks. In signoff_run8 the routed arrivals of the gated groups in the port
+# strip and channel A trailed the placement estimate that the balance in
+# clock.tcl reads by up to 0.79 ns, the taps' by at most 0.27 ns, and the
+# port strip's BIST registers ended 0.58 ns off the port registers' mean (at
+# most 0.5). The row and control groups also spread from channel A to
+# channel B, so their gated trees crossed the banks as well. Each gate
+# therefore stands in the west side strip at its registers' height, where
+# the trunk reaches it straight, as a region tap does. A group whose
+# registers lie in more than one region gets a tap of its own in each of
+# them, in the strip below the gate, so that no gated wire crosses a bank;
+# clock_balance.tcl balances these taps as groups of their own.
+foreach iterm [$clock_net getITerms] {
+    set gate [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$gate getMaster] getName] ne $gate_cell} {
+        continue
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    foreach region $regions {
+        set gated($region) {}
+    }
+    set ys {}
+    foreach sink [$gated_net getITerms] {
+        if {![$sink isInputSignal]} {
+            continue
+        }
+        lassign [[$sink getInst] getLocation] sink_x sink_y
+        lappend gated([region_of $sink_y]) [list $sink $sink_y]
+        lappend ys $sink_y
+    }
+    if {[llength $ys] == 0} {
+        error "clock_taps.tcl: [$gate getName] clocks no register"
+    }
+    set gate_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $gate setLocation $west_x $gate_y
+    set used {}
+    foreach region $regions {
+        if {[llength $gated($region)] > 0} {
+            lappend used $region
+        }
+    }
+    puts [format "Clock gate %s in the west strip at y %.1f um, registers in %s" [$gate getName] \
+        [expr {double($gate_y) / $units}] [join $used ", "]]
+    if {[llength $used] < 2} {
+        continue
+    }
+    set gate_name [regsub -all {[^A-Za-z0-9_]+} [$gate getName] _]
+    foreach region $used {
+        set tap_y [expr {[tcl::mathop::+ {*}[lmap sink $gated($region) {lindex $sink 1}]] / [llength $gated($region)]}]
+        set name "clock_tap_${gate_name}_$region"
+        set net  [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        set tap [odb::dbInst_create $block [$db findMaster $tap_cell] $name]
+        $tap setLocation $west_x $tap_y
+        $tap setPlacementStatus PLACED
+        [$tap findITerm A] connect $gated_net
+        [$tap findITerm X] connect $net
+        foreach sink $gated($region) {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        puts "Clock tap $name: [llength $gated($region)] registers"
+    }
 }
 detailed_placement
 global_connect

@@ -38,13 +38,41 @@ proc clock_group {iterm} {
     return ""
 }
 
+# A gate whose registers hang on taps of their own (clock_taps.tcl of the
+# slice) heads no group itself
+proc gate_has_taps {gate} {
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    for {set depth 0} {$depth < 64 && [llength $nets] > 0} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                if {[string match clock_tap_* [$inst getName]]} {
+                    return 1
+                }
+                if {![[$inst getMaster] isSequential] && [$inst findITerm X] ne "NULL"} {
+                    lappend next [[$inst findITerm X] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return 0
+}
+
 # Taps and gates of the block
 proc clock_groups {} {
     set groups {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[regexp {^clock_tap_(.+)$} [$inst getName] -> tap]} {
             lappend groups $tap
-        } elseif {[[$inst getMaster] getName] eq $::gate_cell} {
+        } elseif {[[$inst getMaster] getName] eq $::gate_cell && ![gate_has_taps $inst]} {
             lappend groups [$inst getName]
         }
     }

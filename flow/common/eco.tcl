@@ -14,6 +14,10 @@ source [file join [file dirname [info script]] corner_rc.tcl]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Wires estimated from placement first, which the extraction then replaces:
+# a net that repair makes or changes loses its extracted parasitics and is
+# estimated again, where without an estimate it had no wire at all.
+estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 # A net that shares its name with an instance is read back from a SPEF as
@@ -56,9 +60,10 @@ remove_fillers
 set before [net_pins]
 global_route -start_incremental
 
-# Nets that repair makes or changes have no parasitics here, so repair
-# times them without wire. In the first gated slice the buffers it chose
-# met up to 0.2 pF of route with 1 ns slew, and each round lost more setup
+# Nets that repair makes or changes are timed with wires estimated from
+# placement, which miss the route round a bank. In the first gated slice,
+# whose new nets had no wire at all in repair, the buffers it chose met up
+# to 0.2 pF of route with 1 ns slew, and each round lost more setup
 # (runs/gating1.rst). The two smallest buffers and the delay cells, which
 # repair otherwise takes as buffers, are left out while slews and setup are
 # repaired.
