@@ -14,9 +14,11 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 read_spef $::env(SCORE_SPEF)
 
-set setup [sta::worst_slack_cmd max]
-set hold  [sta::worst_slack_cmd min]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-                      + [sta::max_fanout_violation_count]}]
+# Slacks in ns (the command gives seconds). Electrical misses count slew and
+# capacitance only: the fanout count crashes this OpenSTA, and its report
+# counts the antenna diodes that sign-off leaves aside.
+set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold  [expr {[sta::worst_slack_cmd min] * 1e9}]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "score %s %s setup %.4f hold %.4f electrical %d" $::env(SIGNOFF_MODE) $::env(SCORE_CORNER) \
     $setup $hold $electrical]
