@@ -415,6 +415,39 @@ estimate until extraction.
      - not reached
      - not reached
      - 3 tree buffers in the channels between slices; cluster diameter of 60 um since (runs/signoff_run8.rst)
+   * - gatefeed1
+     - clct_slice
+     - working tree before 4d1d350, on signoff_run8's placed slice, 4 threads
+     - clock tree
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+     - gates beside their groups, fed from the west strip; group means 3.148 to 3.284 ns estimated after balance (runs/gating3.rst)
+   * - gatetap1
+     - clct_slice
+     - working tree before 4d1d350, on signoff_run8's placed slice, 4 threads
+     - clock tree
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+     - gatefeed1 and one tap a region; group means 4.054 to 4.129 ns, 15 delay buffers on the free branches (runs/gating3.rst)
+   * - gatestrip1
+     - clct_slice
+     - working tree of 4d1d350, on signoff_run8's placed slice, 4 threads
+     - global route
+     - +0.023 at global route in the flow's own view (signoff_run8 -0.117)
+     - 0.000
+     - +0.051 at global route
+     - none left after the router's extra iterations
+     - not run
+     - not recorded
+     - gates in the west strip, one tap a region; group means 3.214 to 3.354 ns estimated after balance (runs/gating3.rst)
 
 2 Sizing
 ========
@@ -452,5 +485,6 @@ with the same RTL and flow. The counts below leave out the synthesis buffers.
 
 Three templates come nearest the specification's 17,000 cells a slice, so
 ``NUM_TEMPLATES`` is 3 from then on. Each run of the table has a record of its
-own in this folder, and gating1, cts1, gating2 and toptap1 share
-``runs/gating1.rst``.
+own in this folder, gating1, cts1, gating2 and toptap1 share
+``runs/gating1.rst``, and gatefeed1, gatetap1 and gatestrip1 share
+``runs/gating3.rst``.
