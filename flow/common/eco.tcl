@@ -14,12 +14,15 @@ source [file join [file dirname [info script]] corner_rc.tcl]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Wires estimated from placement first, which the extraction then replaces:
-# a net that repair makes or changes loses its extracted parasitics and is
-# estimated again, where without an estimate it had no wire at all.
-estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
+# A net that repair makes or changes loses its extracted parasitics and is
+# estimated from placement, where without a source it had no wire at all
+# (on signoff_run9's routed slice, a buffer inserted on a bank's write data
+# net left it 0.0000 pF of wire, and 0.0986 pF with the source set). The
+# other nets keep the extraction. Estimating every net ahead of read_spef
+# instead stopped repair_design with EST-0104 (inconsistent parasitics state).
+est::set_parasitics_src placement
 # A net that shares its name with an instance is read back from a SPEF as
 # the instance's pin, as the region balance of the slice's tree names its
 # nets after their buffers.
