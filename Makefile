@@ -156,13 +156,16 @@ ECO_MARGIN := 0.35
 # below the round's own view in signoff_run7.
 ECO_HOLD_MARGIN := 0.10
 ECO_SCORE_MODES := func mbist shift
+# The clock that each round loads the routed slice with, before flow/common/eco.tcl
+# reads the level's constraints against the extraction
+ECO_STUB_PERIOD := 8.3166
 
 # One round: $(1) the variant it writes, $(2) the results folder it repairs
 define slice_eco_round
 $(call SLICE_ROUND,$(1))/5_eco_in.odb: $(2)/6_final.odb
 	mkdir -p $$(@D)
 	cp $(2)/6_final.odb $$@
-	cp $(2)/6_1_fill.sdc $$(@:.odb=.sdc)
+	echo 'create_clock -name clk -period $(ECO_STUB_PERIOD) [get_ports clk]' > $$(@:.odb=.sdc)
 	sed '1,20s/^\*C_UNIT 1 PF$$$$/*C_UNIT 1.12 PF/' $(2)/6_final.spef > $$(@D)/eco_slow.spef
 	sed '1,20s/^\*C_UNIT 1 PF$$$$/*C_UNIT 0.88 PF/' $(2)/6_final.spef > $$(@D)/eco_fast.spef
 	grep -q '^\*C_UNIT 1.12 PF' $$(@D)/eco_slow.spef
@@ -208,10 +211,11 @@ $(SLICE_ECO_CHOICE): $(foreach round,$(SLICE_ECO_ROUNDS),$(call SLICE_ROUND,$(ro
 	mv $@.tmp $@
 	cat $@
 
-# The chosen round, copied as the variant "eco"
+# The chosen round, copied as the variant "eco", with the log and report
+# folders that the flow's GDS step writes into
 $(SLICE_ECO)/6_final.odb: $(SLICE_ECO_CHOICE)
-	rm -rf $(@D)
-	mkdir -p $(@D)
+	rm -rf $(@D) $(SLICE_WORK)/logs/$(PLATFORM)/clct_slice/eco $(SLICE_WORK)/reports/$(PLATFORM)/clct_slice/eco
+	mkdir -p $(@D) $(SLICE_WORK)/logs/$(PLATFORM)/clct_slice/eco $(SLICE_WORK)/reports/$(PLATFORM)/clct_slice/eco
 	round=$$(sed -n 's/^chosen //p' $<); [ -n "$$round" ] || exit 1; \
 	for file in 6_1_fill.odb 6_1_fill.sdc 6_final.def 6_final.odb 6_final.spef 6_final.v; do \
 	    cp $(SLICE_WORK)/results/$(PLATFORM)/clct_slice/$$round/$$file $(@D)/ || exit 1; \

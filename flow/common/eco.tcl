@@ -23,6 +23,17 @@ read_spef -corner fast $::env(ECO_SPEF_FAST)
 # other nets keep the extraction. Estimating every net ahead of read_spef
 # instead stopped repair_design with EST-0104 (inconsistent parasitics state).
 est::set_parasitics_src placement
+
+# The level's constraints, read once the extraction is in: the port delays
+# count from the register whose clock arrival is nearest the mean, which
+# moves with every round. 5_eco_in.sdc holds the clock alone. The SDC that
+# the last stage wrote kept its stage's reference register, and with it the
+# second round of signoff_run10 read +0.079 ns of hold where the slice's own
+# constraints in shift at the fast corner read +0.002 ns (rst_n through the
+# reset bypass to the enable of u_bist_gate).
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
 # A net that shares its name with an instance is read back from a SPEF as
 # the instance's pin, as the region balance of the slice's tree names its
 # nets after their buffers.
