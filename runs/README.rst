@@ -448,6 +448,39 @@ estimate until extraction.
      - not run
      - not recorded
      - gates in the west strip, one tap a region; group means 3.214 to 3.354 ns estimated after balance (runs/gating3.rst)
+   * - signoff_run9
+     - clct_slice
+     - 4d1d350, then 2cbabf3, ``make signoff`` from an empty build
+     - first start stopped by hand at global route; second start failed in ECO round 1 (EST-0104)
+     - -1.509 routed, before the ECO
+     - -7.407 routed
+     - +0.081 at slow, routed
+     - none at global route
+     - not run
+     - 15,863
+     - routed clock groups 3.227 to 3.754 ns at slow (runs/signoff_run10.rst)
+   * - signoff_run10
+     - clct_slice
+     - 39e520a, ``make signoff`` from an empty build, then carried on by hand at 4 threads
+     - GDS step of the chosen round failed (log folder); by hand, whole sign-off run SIGNOFF FAIL only on three stale pending rows, 26 passed
+     - +0.082 (round 1 of 3, chosen)
+     - 0.000
+     - +0.042 at fast (``shift``)
+     - none at global route
+     - 0 (router), kit deck clean
+     - 15,863
+     - port skew 0.451 ns, clock slew 57.0 ps, 52.60 mW (runs/signoff_run10.rst)
+   * - signoff_run10
+     - clct_top
+     - 39e520a, carried on by hand
+     - clock tree, failed in detailed placement (DPL-0036); passed with 9f77dfa's band step on the same placement
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not recorded
+     - register tree sink region of height 0 at any cluster diameter (runs/signoff_run10.rst)
 
 2 Sizing
 ========
