@@ -798,29 +798,29 @@ states which views change at each level.
 
 The figures that release 1.2 changes for the chip are listed below against
 release 1.1. The release 1.1 column is the signing run signoff_run6
-(``runs/release-1.1.rst``), and the release 1.2 column the runs
-signoff_run7 and signoff_run8, neither of which signed off
+(``runs/release-1.1.rst``), and the release 1.2 column the run
+signoff_run11, whose slice signed off and whose top did not
 (``runs/release-1.2.rst``).
 
-============================================  ===================  =========================
+============================================  ===================  ===============================================================
 Figure                                        Release 1.1          Release 1.2
-============================================  ===================  =========================
-Block outline (um)                            4,026.24 x 2,029.86  4,026.24 x 1,988.28 (signoff_run7)
-Slice outline (um)                            980.16 x 1,761.48    980.16 x 1,719.90 (signoff_run7)
-South band height (um)                        249.48               249.48 (signoff_run7)
-Channels between slices (um)                  29.76 to 30.24       29.76 to 30.24 (signoff_run7)
-Slice insertion delay, slow and fast (ns)     1.647 and 0.768      2.191 and 0.968 (signoff_run7, after the top's clock tree)
-Slice clock lead less insertion, slow (ns)    +0.006 to +0.081     -0.095 to -0.032 (signoff_run7)
-Slice clock lead less insertion, fast (ns)    -0.095 to -0.040     -0.074 to -0.041 (signoff_run7)
-Flat setup slack, slow (ns)                   +0.109               +0.302 (signoff_run7)
-Flat hold slack, fast (ns)                    +0.064               +0.033 (signoff_run7)
-Longest ``clk`` chain of the top (flops)      781                  770 (signoff_run7)
-BIST on the routed netlists (cycles)          5,134                5,134 (signoff_run7)
-Power at the workload, a slice (mW)           62.5                 48.9 (signoff_run7) and 50.7 (signoff_run8)
-Power at the workload, the block (mW)         270.8                216.05 (signoff_run7)
-Slice's static IR drop, VDD and VSS (%)       0.099 and 0.102      0.128 and 0.155 (signoff_run7)
-Top's static IR drop, VDD and VSS (%)         0.291 and 0.223      0.248 and 0.193 (signoff_run7)
-============================================  ===================  =========================
+============================================  ===================  ===============================================================
+Block outline (um)                            4,026.24 x 2,029.86  4,026.24 x 1,988.28
+Slice outline (um)                            980.16 x 1,761.48    980.16 x 1,719.90
+South band height (um)                        249.48               249.48
+Channels between slices (um)                  29.76 to 30.24       29.76 to 30.24
+Slice insertion delay, slow and fast (ns)     1.647 and 0.768      2.896 and 1.294 (after the top's clock tree)
+Slice clock lead less insertion, slow (ns)    +0.006 to +0.081     +0.144 to +0.189 (missed; limit 0.125)
+Slice clock lead less insertion, fast (ns)    -0.095 to -0.040     not read on the routed top; -0.030 to -0.028 after the clock tree
+Flat setup slack, slow (ns)                   +0.109               +0.034
+Flat hold slack, fast (ns)                    +0.064               -0.007 (missed; -0.030 at slow)
+Longest ``clk`` chain of the top (flops)      781                  770
+BIST on the routed netlists (cycles)          5,134                5,134
+Power at the workload, a slice (mW)           62.5                 52.61
+Power at the workload, the block (mW)         270.8                231.18
+Slice's static IR drop, VDD and VSS (%)       0.099 and 0.102      0.098 and 0.139
+Top's static IR drop, VDD and VSS (%)         0.291 and 0.223      0.255 and 0.233
+============================================  ===================  ===============================================================
 
 The project's power goals are 56.0 mW a slice and 257.2 mW for the block,
 which is 5% below release 1.1's 270.77 mW (``runs/power1.rst``).
@@ -879,7 +879,7 @@ Slice clock lead less insertion, slow (ns)    +0.004 to +0.080     +0.006 to +0.
 Slice clock lead less insertion, fast (ns)    -0.095 to -0.040     -0.095 to -0.040
 Longest ``clk`` chain of the top (flops)      763                  781
 Power at the workload (mW)                    270.4                270.8
-Top's static IR drop, VDD and VSS (%)         0.291 and 0.222      0.291 and 0.223
+Top's static IR drop, VDD and VSS (%)         0.291 and 0.222      0.255 and 0.233
 ============================================  ===================  ===================
 
 The release 1.0 column is the top's whole sign-off run of signoff_run6 and,

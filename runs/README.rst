@@ -481,6 +481,28 @@ estimate until extraction.
      - not reached
      - not recorded
      - register tree sink region of height 0 at any cluster diameter (runs/signoff_run10.rst)
+   * - signoff_run11
+     - clct_slice
+     - b0d6132, at 1b2f9f7 before the changed files were read, ``make signoff`` from an empty build
+     - GDS, whole sign-off run SIGNOFF PASS (29 passed), release run exit 0
+     - +0.034 (round 1 of 3, chosen)
+     - 0.000
+     - +0.080 at fast
+     - none at global route
+     - 0 (router), kit deck clean in 1,440 s
+     - 15,863
+     - die 980.16 x 1,719.90 um; port skew 0.472 ns; 52.61 mW (runs/signoff_run11.rst)
+   * - signoff_run11
+     - clct_top
+     - as above
+     - GDS, whole sign-off run SIGNOFF FAIL on slack alone (29 passed); check-top-clock and flat-timing failed
+     - +0.346; flat +0.034
+     - 0.000
+     - -0.0197 at fast (``hit_data[255]``); flat -0.030 at slow
+     - none at global route
+     - 0 (router), kit deck with the extra rules clean in 1,200 s
+     - 7,453
+     - die 4,026.24 x 1,988.28 um; 231.18 mW in all against the goal of 257.2 mW
 
 2 Sizing
 ========

@@ -84,8 +84,11 @@ unchanged nets stayed -1.236 ns, read from the extraction as before.
 3 Changes
 =========
 
-- ``flow/common/eco.tcl`` estimates wires from placement ahead of reading the
-  extraction, so repaired nets keep a wire in repair.
+- ``flow/common/eco.tcl`` gives repaired nets a wire estimated from
+  placement. Commit 4d1d350 estimated every net ahead of reading the
+  extraction, which stopped repair with EST-0104 in signoff_run9; commit
+  39e520a sets the parasitics source to placement after the extraction
+  instead (``runs/signoff_run10.rst``).
 - Each round is scored by ``scripts/eco_score.tcl`` in ``func``, ``mbist`` and
   ``shift`` at the slow and fast corners, one session each, and
   ``scripts/eco_choice.py`` hands the best round on as the variant ``eco``:
@@ -96,6 +99,9 @@ unchanged nets stayed -1.236 ns, read from the extraction as before.
   missing file (each tried once). A first score script also counted fanout
   misses, and OpenSTA crashed in that count (``sta::CheckFanouts``); fanout is
   left out, and sign-off's own ``electrical`` check is unchanged.
+- Each round reads the slice's own constraints after the extraction
+  (commit b0d6132), since the SDC that the last stage wrote kept a stale
+  reference register for the port delays (``runs/signoff_run10.rst``).
 - ``flow/clct_slice/clock_taps.tcl`` moves each gate into the west side strip
   at its registers' mean height, and gives a group that spans regions one tap
   a region in the same strip; ``flow/common/clock_balance.tcl`` balances those

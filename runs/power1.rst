@@ -378,3 +378,35 @@ BIST address, data, expected   11     0.1002        0.0002
 The four groups save 0.84 mW. The other groups of the top stay within
 0.1 mW of section 1.6 each. The staging groups, which load in every cycle,
 stay ungated.
+
+3 The signing run signoff_run11
+===============================
+
+signoff_run11 (``runs/signoff_run11.rst``) built the slice with its gates in
+the west side strip and one tap a region for the groups that span regions
+(``runs/gating3.rst``). Its sign-off power checks give the groups below, at
+the workload in ``func`` mode at the typical corner; the top's own cells are
+the top's total less the four slices' figure, which its report counts as
+macros.
+
+========================  =============  ======================  =============  =====
+Figure (mW)               Release 1.1    signoff_run7            signoff_run11  Goal
+                          signoff_run6   (8ef218e)               (1b2f9f7)
+========================  =============  ======================  =============  =====
+slice                     62.51          48.895                  52.609         56.0
+slice clock network       16.99          9.018                   12.647
+slice flops               13.03          8.501                   8.510
+slice banks               28.75          28.754                  28.754
+slice combinational       3.75           2.622                   2.699
+top's own cells           20.71          20.475                  20.741
+core                      270.77         216.053                 231.178        257.2
+========================  =============  ======================  =============  =====
+
+The slice's clock network draws 3.63 mW more than in signoff_run7. The gates
+in the west strip and their per-region taps put the registers about 0.65 ns
+later at the slow corner (clock latency 3.248 ns), and the tree builder
+matched the free branches with delay buffers. The core still draws 39.59 mW
+(14.6%) less than release 1.1 and meets the goal of 257.2 mW; the slice
+meets its goal of 56.0 mW. The breakdown by register group
+(``make power-breakdown``) of this run is in its record if it ended before
+the record was written.

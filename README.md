@@ -17,30 +17,27 @@ south, with both wide interfaces on the south edge.
 
 ![Routed slice of release 1.2: four banks in one column, the channels between the bank pairs, the core region and the port strip along the south edge](doc/images/clct_slice_routed_r12.png)
 
-The routed top and slice of release 1.2 in the run signoff_run7, which did not
-sign off (`make top-image`, `make slice-image`, pictures by
+The routed top and slice of release 1.2 in the run signoff_run11, whose slice
+signed off and whose top did not (`make top-image`, `make slice-image`, pictures by
 `scripts/layout_image.py`). The pictures of earlier releases stay in
 `doc/images/`: release 1.1's top as `clct_top_eco1_routed.png`, and release
 1.0's top and slice as `clct_top_routed.png` and `clct_slice_routed.png`.
 
 **Status.** Release 1.2 adds clock gates for power in a new RTL revision,
-built from RTL to GDS (section Release 1.2). Release 1.2 is not signed off. In
-signoff_run7 (commit 8ef218e) the slice's whole run ended in SIGNOFF FAIL with
-27 checks passed and two failed, hold by -0.006 ns at fast from `scan_in[1]`
-and clock slew of 298.5 ps against 150 ps at 44 gated clock pins, while setup
-was met by +0.302 ns and the slice drew 48.9 mW against the goal of 56.0 mW.
-DRC, LVS, IR, equivalence, gate simulation, coverage and mutants passed. In
-signoff_run8 (commit 706bd4b) every slice check that finished passed except
-slack (setup -1.133 ns at slow, hold -0.060 ns at fast), clocks (port skew
-0.582 ns against 0.5 ns) and electrical (slew 3.194 ns against 2.507 ns and
-447 fF against 300 fF on a channel net rerouted by the second ECO round), and
-the top's clock tree stage failed in detailed placement (DPL-0036), so its top
-was never built. The top of signoff_run7's build, signed off in a
-continuation of that run, ended in SIGNOFF FAIL with 29 checks passed and
-only `levels` failed, because the slice's report says FAIL. It met setup by
-+0.592 ns and hold by +0.033 ns at fast, the block drew 216.05 mW against the
-goal of 257.2 mW (release 1.1: 270.77 mW), and every own check passed on that
-build. Release 1.1, which added the register
+built from RTL to GDS (section Release 1.2). Release 1.2 is not signed off.
+In signoff_run11, one `make signoff` from an empty build (started at commit
+b0d6132 and carried to 1b2f9f7 before the changed files were read,
+`runs/signoff_run11.rst`), the slice ended in SIGNOFF PASS with 29 checks
+passed: setup +0.034 ns, hold +0.080 ns, port skew 0.472 ns against 0.5 ns,
+52.61 mW against the goal of 56.0 mW. The top ended in SIGNOFF FAIL on one
+check, slack, with hold -0.0197 ns at the fast corner at 3 endpoints (the
+input `hit_data[255]` to its framing register), while its 29 other checks
+passed, setup was met by +0.346 ns and the block drew 231.18 mW against the
+goal of 257.2 mW (release 1.1: 270.77 mW). Of the own checks, flat timing
+failed on the same endpoint (hold -0.030 ns at slow, -0.007 ns at fast) and
+`check-top-clock` found the slice clock pins 0.144 to 0.189 ns off their
+lead at slow against 0.125 ns; the others are listed in
+`runs/signoff_run11.rst`. Release 1.1, which added the register
 `TRIGGER_COUNT` as a functional ECO, was signed off in the signing run
 signoff_run6 at commit 867b387 (`runs/release-1.1.rst`). Section Releases
 names the commit and commands that rebuild each release, and open items stand
@@ -49,10 +46,10 @@ in `tb/pending` (section Open items).
 ## Targets and results
 
 The table below compares the specification's targets with release 1.2 in
-the runs signoff_run7 and signoff_run8, built by `make signoff` at commits
-8ef218e and 706bd4b, neither of which signed off
-(`runs/release-1.2.rst`), and with release 1.1 in the signing run
-signoff_run6 at commit 867b387 (`runs/release-1.1.rst`).
+the run signoff_run11, built by one `make signoff` from an empty build
+(commit 1b2f9f7, `runs/signoff_run11.rst`), whose slice signed off and
+whose top did not (`runs/release-1.2.rst`), and with release 1.1 in the
+signing run signoff_run6 at commit 867b387 (`runs/release-1.1.rst`).
 The RTL figures come from the bench (sign-off checks `bench` and
 `gatesim`), the layout figures from the sign-off runs and the project's own
 checks of each run. Release 1.0's figures are in `runs/release-1.0.rst`.
@@ -61,27 +58,27 @@ typical views.
 
 | Target | Limit | Release 1.2 | Release 1.1 | Source |
 |---|---|---|---|---|
-| Core clock, slow corner, setup, every mode | 8.3166 ns, WNS >= 0 | slice +0.302 ns (signoff_run7) and -1.133 ns (signoff_run8), top +0.592 ns in signoff_run7 (sign-off, extracted); flat +0.302 ns (signoff_run7) | slice +0.219 ns, top +0.109 ns; flat +0.109 ns | sign-off runs, `make flat-timing` |
-| Hold, every corner and mode | >= 0 | slice -0.006 ns at fast (signoff_run7) and -0.060 ns at fast (signoff_run8), top +0.033 ns at fast in signoff_run7 (sign-off); flat +0.033 ns at fast (signoff_run7) | slice +0.132 ns, top +0.021 ns; flat +0.064 ns at fast | sign-off runs, `make flat-timing` |
-| Throughput | 3 cycles an evaluation | 3.000 (signoff_run7) | 3.000 | bench `test=workload` |
-| Prompt latency | 18 cycles | 15, depth 2 (signoff_run7) | 15 (depth 2) | bench `test=workload` |
-| Memory BIST, March C- on 16 banks | 6,000 cycles | 5,134 on RTL and on the routed netlists (signoff_run7) | 5,134 on RTL and on the routed netlists | bench `test=mbist`, `make bist-netlist` |
-| Slice cells at first synthesis | about 17,000 | 15,863 (signoff_run7) | 17,546 (`NUM_TEMPLATES` = 3) | slice synthesis |
-| Top's own cells | about 11,000 | 7,453 (signoff_run7) | 7,391 with `TRIGGER_COUNT` (the ECO added 166 cells to the layout) | top synthesis, sign-off `size` |
-| Slice starting utilization | 54% | 53.4% (signoff_run7) | 53.3% | `make check-slice-floorplan` |
-| Channels between slices | 40 um at most | 29.76 to 30.24 um (signoff_run7) | 29.76 to 30.24 um | `make check-top-floorplan` |
-| Outline (goal) | slice 1,731,000 um2, top 8,190,000 um2 | 1,685,777 and 8,005,292 um2 (signoff_run7) | 1,726,532 and 8,172,704 um2 | sign-off `goals` |
-| Scan chain length | 1,100 flops | 604 (slice), 770 (top `clk`) and 87 (`pclk`); every chain shifted on the routed netlists (signoff_run7) | 604, 781 and 87; every chain shifted on the routed netlists | `make scan-shift-slice`, `make scan-shift-top` |
-| Bank clock advance | >= 0.85 ns slow, >= 0.35 ns fast | 1.659 ns slow, 0.704 ns fast (signoff_run7) | 1.050 ns slow, 0.453 ns fast | `make check-slice-clock` |
-| Slice clock lead at the top | within 0.125 ns of the insertion | -0.095 to -0.032 ns slow, -0.074 to -0.041 ns fast (signoff_run7) | +0.006 to +0.081 ns slow, -0.095 to -0.040 ns fast | `make check-top-clock` |
-| Functional macro path slack | 0.4 ns | 2.339 ns (bank 2 read data, signoff_run7) | 1.776 ns (bank 2 read data) | `make check-macro-slack` |
-| Static IR drop | 3% a rail, 1.5% a level | slice 0.128% VDD and 0.155% VSS, top 0.248% and 0.193% (signoff_run7) | slice 0.099% and 0.102%, top 0.291% and 0.223% | `make check-ir-split` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no TopMetal2 line is wider than 5 um (signoff_run7) | no TopMetal2 line is wider than 5 um | `make check-tm2-spacing` |
+| Core clock, slow corner, setup, every mode | 8.3166 ns, WNS >= 0 | slice +0.034 ns, top +0.346 ns (sign-off, extracted); flat +0.034 ns | slice +0.219 ns, top +0.109 ns; flat +0.109 ns | sign-off runs, `make flat-timing` |
+| Hold, every corner and mode | >= 0 | slice +0.080 ns at fast, top -0.0197 ns at fast on 3 endpoints (sign-off, missed); flat -0.030 ns at slow and -0.007 ns at fast on the same input path (missed) | slice +0.132 ns, top +0.021 ns; flat +0.064 ns at fast | sign-off runs, `make flat-timing` |
+| Throughput | 3 cycles an evaluation | 3.000 | 3.000 | bench `test=workload` |
+| Prompt latency | 18 cycles | 15, depth 2 | 15 (depth 2) | bench `test=workload` |
+| Memory BIST, March C- on 16 banks | 6,000 cycles | 5,134 on RTL and on the routed netlists | 5,134 on RTL and on the routed netlists | bench `test=mbist`, `make bist-netlist` |
+| Slice cells at first synthesis | about 17,000 | 15,863 | 17,546 (`NUM_TEMPLATES` = 3) | slice synthesis |
+| Top's own cells | about 11,000 | 7,453 | 7,391 with `TRIGGER_COUNT` (the ECO added 166 cells to the layout) | top synthesis, sign-off `size` |
+| Slice starting utilization | 54% | 53.4% | 53.3% | `make check-slice-floorplan` |
+| Channels between slices | 40 um at most | 29.76 to 30.24 um | 29.76 to 30.24 um | `make check-top-floorplan` |
+| Outline (goal) | slice 1,731,000 um2, top 8,190,000 um2 | 1,685,777 and 8,005,292 um2 | 1,726,532 and 8,172,704 um2 | sign-off `goals` |
+| Scan chain length | 1,100 flops | 604 (slice), 770 (top `clk`) and 87 (`pclk`); every chain shifted on the routed netlists | 604, 781 and 87; every chain shifted on the routed netlists | `make scan-shift-slice`, `make scan-shift-top` |
+| Bank clock advance | >= 0.85 ns slow, >= 0.35 ns fast | 2.234 ns slow, 0.962 ns fast | 1.050 ns slow, 0.453 ns fast | `make check-slice-clock` |
+| Slice clock lead at the top | within 0.125 ns of the insertion | +0.144 to +0.189 ns at slow (missed); fast not read, since the check stops at the first corner that fails (+0.085 to +0.087 ns slow and -0.030 to -0.028 ns fast after the clock tree) | +0.006 to +0.081 ns slow, -0.095 to -0.040 ns fast | `make check-top-clock` |
+| Functional macro path slack | 0.4 ns | 2.887 ns (bank 2 read data) | 1.776 ns (bank 2 read data) | `make check-macro-slack` |
+| Static IR drop | 3% a rail, 1.5% a level | slice 0.098% VDD and 0.139% VSS, top 0.255% and 0.233% | slice 0.099% and 0.102%, top 0.291% and 0.223% | `make check-ir-split` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no TopMetal2 line is wider than 5 um (66 shapes) | no TopMetal2 line is wider than 5 um | `make check-tm2-spacing` |
 | Antennas, kit deck without the diode exemption | ratio 200 (220 may stand) | 34 markers on each GDS, the same ones inside the slice, at ratios of 200.4 and 200.5, which may stand (signoff_run7) | no marker at either level | `make check-antenna-strict` |
-| Coverage of lines and branches | 90% | slice 100% of lines and 99.1% of branches (signoff_run7), top 100% and 99.6% (signoff_run7) | 100% and 100% at both levels and on the patched top | sign-off `coverage` |
-| Mutants caught | 85% all, 70% control | slice 29 of 30 and 18 of 20 (signoff_run7 and signoff_run8), top 29 of 30 and 18 of 20 (signoff_run7) | slice 30 of 30 and 18 of 20, patched top 29 of 30 and 18 of 20 | sign-off `mutants` |
-| No control output unknown after reset | none | none in the four-state run (signoff_run7) | none in the four-state run | `make four-state` |
-| Power at the workload (goal) | slice 56.0 mW, top 257.2 mW | 48.9 mW (signoff_run7) and 50.7 mW (signoff_run8) a slice, 216.05 mW (signoff_run7) in all | 62.5 mW a slice, 270.8 mW in all | sign-off `power`, `goals` |
+| Coverage of lines and branches | 90% | slice 100% of lines and 99.1% of branches, top 100% and 99.6% | 100% and 100% at both levels and on the patched top | sign-off `coverage` |
+| Mutants caught | 85% all, 70% control | slice 29 of 30 and 18 of 20, top 29 of 30 and 18 of 20 | slice 30 of 30 and 18 of 20, patched top 29 of 30 and 18 of 20 | sign-off `mutants` |
+| No control output unknown after reset | none | none in the four-state run | none in the four-state run | `make four-state` |
+| Power at the workload (goal) | slice 56.0 mW, top 257.2 mW | 52.61 mW a slice, 231.18 mW in all | 62.5 mW a slice, 270.8 mW in all | sign-off `power`, `goals` |
 
 The power goals are the project's own. The top's is 5% below release 1.1's
 270.77 mW, and the slice's is release 1.1's 62.51 mW less the 6.73 mW that
@@ -167,8 +164,10 @@ and models are read from the kit in place.
 `.ci/run` calls `make ci`. The design is signed off only when a whole
 `signoff run` ends in SIGNOFF PASS at both levels and the own checks pass
 on the same build. `make signoff` took 1 hour 57 minutes in run
-signoff_run6. In signoff_run7 the slice's whole run ended 1 hour 9 minutes
-after the start, and `make own-checks` repeats the own checks on the
+signoff_run6. In signoff_run11 the slice's whole run ended 1 hour 27
+minutes after the start and the top's 1 hour 53 minutes after it, with the
+slice's three ECO rounds and their scores taking about 40 minutes at 8
+threads, and `make own-checks` repeats the own checks on the
 built levels. `make power-breakdown` reads the sign-off run's folder
 (`POWER_SIGNOFF_DIR`, `build/signoff/LEVEL` by default), so it follows
 `make signoff`. The south band's rows are cut into pieces of at most 250 um
@@ -188,7 +187,7 @@ manifest records.
 | 1.0 | signoff_run3 | b065d87 (records up to 7902299) | `make signoff`, then `make handoff RUN=NAME` | the slice and the top |
 | 1.1 | signoff_run6 | 081ef3c (layout and scripts of 867b387) | `make signoff`, then `make views` and `make handoff RUN=NAME` | the slice and the ECO'd top |
 | 1.1, release 1.0 from the same build | signoff_run6 | 081ef3c | after the above, `make own-checks`, then `make handoff-1.0 RUN=NAME` | the slice and release 1.0's top, which the ECO started from |
-| 1.2, not signed off | none (signoff_run7 at 8ef218e and signoff_run8 at 706bd4b failed) | the head commit, which follows 706bd4b | `make signoff`, which at the head has not yet completed a passing run, then `make handoff RUN=NAME` | the slice and the top |
+| 1.2, not signed off | none (signoff_run11 at 1b2f9f7 signed off the slice, not the top; runs 7 to 10 failed) | the head commit, which adds only records to 1b2f9f7 | `make signoff`, then `make views` and `make handoff RUN=NAME` | the slice and the top |
 
 At commit 081ef3c `make signoff` ends with the own checks of the ECO'd top,
 and `make handoff-1.0` takes its flat timing and simulation results from
@@ -218,10 +217,10 @@ The figures of release 1.2 against release 1.1 are listed below.
 
 | Figure | Release 1.1 | Release 1.2 |
 |---|---|---|
-| Power at the workload, slice and all (mW) | 62.5 and 270.8 | 48.9 (signoff_run7) and 50.7 (signoff_run8) a slice, 216.05 in all (signoff_run7) |
-| Slice die (um) | 980.16 x 1,761.48 | 980.16 x 1,719.90 (signoff_run7) |
-| Top die (um) | 4,026.24 x 2,029.86 | 4,026.24 x 1,988.28 (signoff_run7) |
-| Top setup and hold slack, sign-off (ns) | +0.109 and +0.021 | +0.592 and +0.033 (signoff_run7) |
+| Power at the workload, slice and all (mW) | 62.5 and 270.8 | 52.61 a slice and 231.18 in all (signoff_run11) |
+| Slice die (um) | 980.16 x 1,761.48 | 980.16 x 1,719.90 (signoff_run11) |
+| Top die (um) | 4,026.24 x 2,029.86 | 4,026.24 x 1,988.28 (signoff_run11) |
+| Top setup and hold slack, sign-off (ns) | +0.109 and +0.021 | +0.346 and -0.0197 (signoff_run11) |
 
 `runs/release-1.2.rst` compares every figure of the targets table and the
 power of each group, and `doc/integration.rst` (section Release 1.2) states
@@ -264,10 +263,8 @@ Open items stand in `tb/pending`, which holds the rows below.
 | Key | Item | Test that would catch it |
 |---|---|---|
 | `slice-mutant-15` | draw 15 of the slice's mutants (`!core_rst_n` stuck at 1 in the enable of the BIST port register gate, `rtl/slice/clct_slice.sv` line 142) survives: the gate then stays open, which changes no register value, port or cycle, only power, so the locked bench cannot see it (`runs/mutants.rst`) | a bench check that counts the edges of each gated clock outside its enable, or a power bound per gate |
-| `clct_slice:slack` | setup -1.1325 ns at slow (bank 1 read data to the engine, 6 endpoints) and hold -0.0597 ns at fast (`bist_addr[6]` to its port register, 8 endpoints) in signoff_run8, hold -0.006 ns at fast from `scan_in[1]` in signoff_run7 (`runs/signoff_run8.rst`) | sign-off `slack` |
-| `clct_slice:clocks` | port skew 0.582 ns against 0.5 ns at 11 of 195 port registers in signoff_run8, clock slew 298.5 ps against 150 ps at 44 gated clock pins in signoff_run7 | sign-off `clocks` |
-| `clct_slice:electrical` | slew 3.194 ns against 2.507 ns and 447.2 fF against 300 fF on the channel net that the second ECO round rerouted in signoff_run8 | sign-off `electrical` |
-| `clct_top:*` | no whole sign-off run of the top on a slice of the head commit. signoff_run8's top failed at the clock tree (DPL-0036), and the cluster diameter that followed was tried only to the end of the clock tree | a whole sign-off run of the top |
+| `clct_top:slack` | hold -0.0197 ns at fast in every mode at 3 endpoints, `hit_data[255]` to `u_framer.data0[255]`, in signoff_run11: the port delay counts from the register nearest the mean arrival and the capturing register is clocked 0.20 ns after it, while the top's own repair read the constraints that an earlier stage wrote, and the top has no routed repair round (`runs/signoff_run11.rst`) | sign-off `slack`, `make flat-timing` (hold -0.030 ns at slow, -0.007 ns at fast on the same path) |
+| `clct_top-clock-lead` | slice clock pins 0.144 to 0.189 ns off their lead at slow on the routed top of signoff_run11 against 0.125 ns, where the clock tree stage's estimate gave +0.085 to +0.087 ns; the delay line is trimmed on that estimate only | `make check-top-clock` |
 
 The weaknesses below stand from releases 1.0 and 1.1, each with its run.
 Release 1.2's figures for them are in `runs/release-1.2.rst`.
