@@ -503,6 +503,17 @@ estimate until extraction.
      - 0 (router), kit deck with the extra rules clean in 1,200 s
      - 7,453
      - die 4,026.24 x 1,988.28 um; 231.18 mW in all against the goal of 257.2 mW
+   * - topeco1
+     - clct_top
+     - trial of ``flow/common/eco.tcl`` on signoff_run11's routed top, 4 threads
+     - routed and extracted, not signed
+     - +0.313 (score, slow)
+     - not recorded
+     - -0.0205 at fast (score), +0.100 in the round's two-corner view
+     - none at global route
+     - not run
+     - 7,453
+     - 28 hold buffers, 546 nets rerouted; the port hold needs the fast corner alone (runs/signoff_run11.rst)
 
 2 Sizing
 ========

@@ -402,11 +402,15 @@ top's own cells           20.71          20.475                  20.741
 core                      270.77         216.053                 231.178        257.2
 ========================  =============  ======================  =============  =====
 
-The slice's clock network draws 3.63 mW more than in signoff_run7. The gates
-in the west strip and their per-region taps put the registers about 0.65 ns
-later at the slow corner (clock latency 3.248 ns), and the tree builder
-matched the free branches with delay buffers. The core still draws 39.59 mW
+The slice's clock network draws 3.63 mW more than in signoff_run7. ``make
+power-breakdown POWER_LEVEL=clct_slice`` on the run's sign-off folder (exit
+0 at 15:26:06 UTC, ``runs/excerpts/signoff_run11_power_slice.txt``) equals
+the sign-off split to the last digit and puts the growth in the trunk: 762
+trunk buffers draw 7.90 mW, against 307 and 4.10 mW in signoff_run7, while
+the 946 leaf buffers draw 4.43 mW (500 and 4.52 mW). The gates in the west
+strip and their per-region taps put the registers about 0.65 ns later at the
+slow corner (clock latency 3.248 ns), and the tree builder matched the free
+branches to them with delay buffers. The flops draw 8.51 mW, as in
+signoff_run7 (8.50 mW). The core still draws 39.59 mW
 (14.6%) less than release 1.1 and meets the goal of 257.2 mW; the slice
-meets its goal of 56.0 mW. The breakdown by register group
-(``make power-breakdown``) of this run is in its record if it ended before
-the record was written.
+meets its goal of 56.0 mW.

@@ -53,8 +53,8 @@ signoff_run11. Each ran in a folder of its own.
      - SIGNOFF FAIL (30 passed, slack failed as in the whole run)
    * - own checks
      - last step of ``make signoff``
-     - ``check-top-clock`` and ``flat-timing`` failed; the others are listed
-       in ``runs/signoff_run11.rst``, section 4
+     - ``check-top-clock`` and ``flat-timing`` failed; every other own check
+       passed (``runs/signoff_run11.rst``, section 4)
 
 Excerpts are in ``runs/excerpts/signoff_run11_*``. ``runs/signoff.csv``
 holds the figures that the whole runs of signoff_run11 recorded for
@@ -125,7 +125,7 @@ column the run signoff_run11, whose slice signed off and whose top did not.
      - no TopMetal2 line wider than 5 um (66 shapes)
    * - antennas without the diode exemption
      - no marker at either level
-     - see ``runs/signoff_run11.rst``, section 4
+     - no marker at either level
    * - coverage of lines and branches
      - 100% and 100% at both levels and on the patched top
      - slice 100% and 99.1%, top 100% and 99.6%
@@ -210,7 +210,8 @@ release 1.1.
 ==========
 
 ``make views`` and ``make handoff RUN=signoff_run11`` ran in the build of
-signoff_run11 after ``make signoff`` (``runs/signoff_run11.rst``, section 5).
+signoff_run11 after ``make signoff`` and gathered 43 files (265 MB) with
+their checksums (``runs/signoff_run11.rst``, section 5).
 At both levels the GDS, netlists, Liberty views, SPEF and LEF change against
 release 1.1, and pins, pin order and pin edges do not. The slice's clock
 insertion is 3.248 ns at slow against about 2.6 ns in signoff_run7, which

@@ -47,9 +47,10 @@ thread count, so the run built what a clean run of 1b2f9f7 builds.
      - SIGNOFF FAIL at 15:05 UTC, 30 checks passed, slack failed as in the
        whole run (``runs/excerpts/signoff_run11_release.txt``)
    * - own checks
-     - see section 4
+     - ``check-top-clock`` and ``flat-timing`` failed, the others passed
+       (section 4)
    * - views, hand-off, power breakdown
-     - see section 5
+     - exit status 0 each (section 5)
 
 2 Slice
 =======
@@ -151,8 +152,41 @@ drop 0.255%.
    * - ``check-ir-split``
      - every rail within 1.5% a level and 3% in all: VDD 0.0979% (slice)
        and 0.2548% (top), VSS 0.1385% and 0.2329%
+   * - ``check-antenna-strict``
+     - ANTENNA-STRICT PASS on both GDS files: 31 rules, 0 markers
+   * - ``check-macro-edge-area``
+     - MACRO-EDGE-AREA PASS: 756 Metal3 polygons along the slice edges, none
+       under 0.144 um2
 
-6 What is open
+5 Views, hand-off and power breakdown
+=====================================
+
+After ``make signoff`` had ended (exit status 2 at 15:23:13 UTC, from the two
+own checks that failed), the run went on in the same build: ``make views``
+ended with exit status 0 at 15:25:43 UTC, ``make handoff
+RUN=signoff_run11`` gathered 43 files (265 MB) with their checksums at
+15:25:44 UTC, and ``make power-breakdown`` ended with exit status 0 at both
+levels. The manifest names commit ``1b2f9f7-dirty``, since the whole runs'
+``--record`` rewrote ``runs/signoff.csv`` in the clone. The slice's
+breakdown is in ``runs/power1.rst``, section 3.
+
+6 A routed repair round on the top (trial topeco1)
+==================================================
+
+After the run, ``flow/common/eco.tcl`` was run once on the run's routed top
+as a trial (flow variant ``ecot`` in the run's build, 4 threads; no signing
+run). In its own view, with both corners loaded and the top's constraints
+read after the extraction, it read hold -0.018 ns before repair, put in 28
+hold buffers and met 0.100 ns, and changed 546 routed nets. Scored after its
+extraction with ``scripts/eco_score.tcl``, one corner a session, it still
+read hold -0.0205 ns at fast in ``func`` and ``shift`` (the routed top
+before it: -0.0178 ns), and setup +0.313 ns at slow. The port delays count
+from the register nearest the mean arrival, and with both corners loaded
+that register is chosen for both at once, so the repair did not see the
+fast corner's reference. A repair of the top's port hold needs a session
+with the fast corner alone.
+
+7 What is open
 ==============
 
 The top misses hold at fast by 0.0197 ns at three endpoints of one input

@@ -36,8 +36,8 @@ passed, setup was met by +0.346 ns and the block drew 231.18 mW against the
 goal of 257.2 mW (release 1.1: 270.77 mW). Of the own checks, flat timing
 failed on the same endpoint (hold -0.030 ns at slow, -0.007 ns at fast) and
 `check-top-clock` found the slice clock pins 0.144 to 0.189 ns off their
-lead at slow against 0.125 ns; the others are listed in
-`runs/signoff_run11.rst`. Release 1.1, which added the register
+lead at slow against 0.125 ns; every other own check passed
+(`runs/signoff_run11.rst`). Release 1.1, which added the register
 `TRIGGER_COUNT` as a functional ECO, was signed off in the signing run
 signoff_run6 at commit 867b387 (`runs/release-1.1.rst`). Section Releases
 names the commit and commands that rebuild each release, and open items stand
@@ -74,7 +74,7 @@ typical views.
 | Functional macro path slack | 0.4 ns | 2.887 ns (bank 2 read data) | 1.776 ns (bank 2 read data) | `make check-macro-slack` |
 | Static IR drop | 3% a rail, 1.5% a level | slice 0.098% VDD and 0.139% VSS, top 0.255% and 0.233% | slice 0.099% and 0.102%, top 0.291% and 0.223% | `make check-ir-split` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no TopMetal2 line is wider than 5 um (66 shapes) | no TopMetal2 line is wider than 5 um | `make check-tm2-spacing` |
-| Antennas, kit deck without the diode exemption | ratio 200 (220 may stand) | 34 markers on each GDS, the same ones inside the slice, at ratios of 200.4 and 200.5, which may stand (signoff_run7) | no marker at either level | `make check-antenna-strict` |
+| Antennas, kit deck without the diode exemption | ratio 200 (220 may stand) | no marker at either level | no marker at either level | `make check-antenna-strict` |
 | Coverage of lines and branches | 90% | slice 100% of lines and 99.1% of branches, top 100% and 99.6% | 100% and 100% at both levels and on the patched top | sign-off `coverage` |
 | Mutants caught | 85% all, 70% control | slice 29 of 30 and 18 of 20, top 29 of 30 and 18 of 20 | slice 30 of 30 and 18 of 20, patched top 29 of 30 and 18 of 20 | sign-off `mutants` |
 | No control output unknown after reset | none | none in the four-state run | none in the four-state run | `make four-state` |
@@ -187,7 +187,7 @@ manifest records.
 | 1.0 | signoff_run3 | b065d87 (records up to 7902299) | `make signoff`, then `make handoff RUN=NAME` | the slice and the top |
 | 1.1 | signoff_run6 | 081ef3c (layout and scripts of 867b387) | `make signoff`, then `make views` and `make handoff RUN=NAME` | the slice and the ECO'd top |
 | 1.1, release 1.0 from the same build | signoff_run6 | 081ef3c | after the above, `make own-checks`, then `make handoff-1.0 RUN=NAME` | the slice and release 1.0's top, which the ECO started from |
-| 1.2, not signed off | none (signoff_run11 at 1b2f9f7 signed off the slice, not the top; runs 7 to 10 failed) | the head commit, which adds only records to 1b2f9f7 | `make signoff`, then `make views` and `make handoff RUN=NAME` | the slice and the top |
+| 1.2, not signed off | none (signoff_run11 at 1b2f9f7 signed off the slice, not the top; runs 7 to 10 failed) | the head commit, which adds only records and the open items in `tb/pending` to 1b2f9f7 | `make signoff`, then `make views` and `make handoff RUN=NAME` | the slice and the top |
 
 At commit 081ef3c `make signoff` ends with the own checks of the ECO'd top,
 and `make handoff-1.0` takes its flat timing and simulation results from
