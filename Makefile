@@ -324,7 +324,7 @@ TOP_WORK    := $(BUILD)/clct_top
 TOP_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/clct_top/base
 # The routed top that the views and the own checks read, and its sign-off
 # configuration
-TOP_FINAL   ?= $(TOP_RESULTS)
+TOP_FINAL   ?= $(TOP_WORK)/results/$(PLATFORM)/clct_top/eco
 TOP_SIGNOFF ?= clct_top
 TOP_REPORTS := $(TOP_WORK)/reports/$(PLATFORM)/clct_top/base
 TOP_STAMPS  := $(TOP_WORK)/stamps
@@ -345,7 +345,7 @@ TOP_ORFS     = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/clct_top/config.mk WORK_HOME
 TOP_STAGES  := $(addprefix $(TOP_STAMPS)/,synth sdc floorplan place)
 TOP_LIBS_slow := $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_SLICE_VIEWS)/clct_slice_slow.lib
 
-.PHONY: top-cts top-grt top-route top-final top-image top-views check-tm2-spacing check-ir-split
+.PHONY: top-cts top-grt top-route top-final top-eco top-image top-views check-tm2-spacing check-ir-split
 
 $(TOP_STAMPS)/synth: flow/clct_top/config.mk flow/clct_top/synthesis.tcl $(TOP_SLICE_VIEWS)/clct_slice_slow.lib
 	mkdir -p $(@D)
@@ -454,6 +454,95 @@ top-route: top-grt
 
 top-final: top-route
 	$(TOP_LAYOUT_ORFS) finish
+
+# Named as a file by the rules below, the routed top is built by its stage
+# targets when it is missing.
+$(TOP_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory top-final
+
+# ----------------------------------------------------------------------------
+# Hold repair on the routed top
+# ----------------------------------------------------------------------------
+
+# The top's port delays count from the register nearest the mean clock
+# arrival, chosen again at each corner. The flow repairs hold with both
+# corners loaded, where that register is chosen for both at once, and
+# signoff_run11's top missed hold at fast by 0.0197 ns on a port path that
+# its flow had met by 0.10 ns. One round (flow/clct_top/eco_hold.tcl)
+# repairs hold on the routed top with the fast corner alone, against the
+# top's own extraction at sign-off's fast capacitance. The round and the
+# routed top before it are scored at both corners in every mode, one a
+# session, and the better one, with no electrical miss first and then the
+# larger worst slack, becomes the flow variant "eco", which the views, the
+# own checks and the sign-off configuration read.
+TOP_ROUND      = $(TOP_WORK)/results/$(PLATFORM)/clct_top/$(1)
+TOP_ECO       := $(TOP_WORK)/results/$(PLATFORM)/clct_top/eco
+TOP_ECO_CHOICE := $(TOP_WORK)/eco_choice.txt
+TOP_ECO_HOLD_MARGIN := 0.10
+
+$(call TOP_ROUND,hold1)/5_eco_in.odb: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $< $@
+	echo 'create_clock -name clk -period $(ECO_STUB_PERIOD) [get_ports clk]' > $(@:.odb=.sdc)
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(TOP_RESULTS)/6_final.spef > $(@D)/eco_fast.spef
+	grep -q '^\*C_UNIT 0.88 PF' $(@D)/eco_fast.spef
+
+$(call TOP_ROUND,hold1)/6_final.odb: $(call TOP_ROUND,hold1)/5_eco_in.odb flow/clct_top/eco_hold.tcl
+	$(TOP_LAYOUT_ORFS) FLOW_VARIANT=hold1 CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/clct_top/eco_hold.tcl \
+	    RUN_LOG_NAME_STEM=5_eco HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SPEF_FAST=$(@D)/eco_fast.spef run
+	test -f $(@D)/6_1_fill.odb
+	$(TOP_LAYOUT_ORFS) FLOW_VARIANT=hold1 do-6_report
+
+# Worst setup and hold of each mode at each corner, one session each, and
+# electrical misses, with the variant's own extraction at each corner's
+# capacitance: $(1) the variant
+define top_eco_score
+$(call TOP_ROUND,$(1))/score.txt: $(call TOP_ROUND,$(1))/6_final.odb scripts/eco_score.tcl \
+                                  constraints/clct_top/clct_top.sdc $(SLICE_VIEWS)/clct_slice_slow.lib
+	sed '1,20s/^\*C_UNIT 1 PF$$$$/*C_UNIT 1.12 PF/' $$(@D)/6_final.spef > $$(@D)/score_slow.spef
+	sed '1,20s/^\*C_UNIT 1 PF$$$$/*C_UNIT 0.88 PF/' $$(@D)/6_final.spef > $$(@D)/score_fast.spef
+	grep -q '^\*C_UNIT 1.12 PF' $$(@D)/score_slow.spef
+	grep -q '^\*C_UNIT 0.88 PF' $$(@D)/score_fast.spef
+	for corner in slow fast; do \
+	    libs="$(TOP_LAYOUT_LIBS_slow)"; \
+	    if [ $$$$corner = fast ]; then libs="$(TOP_LAYOUT_LIBS_fast)"; fi; \
+	    for mode in $(ECO_SCORE_MODES); do \
+	        SIGNOFF_MODE=$$$$mode SCORE_CORNER=$$$$corner SCORE_LIBS="$$$$libs" SCORE_DB=$$(@D)/6_final.odb \
+	            SCORE_SPEF=$$(@D)/score_$$$$corner.spef LEVEL_SDC=constraints/clct_top/clct_top.sdc \
+	            openroad -no_init -threads 2 -exit scripts/eco_score.tcl > $$(@D)/score_$$$${mode}_$$$$corner.log 2>&1 & \
+	    done; \
+	done; wait
+	grep -h '^score ' $$(@D)/score_*_*.log > $$@.tmp
+	test $$$$(wc -l < $$@.tmp) -eq $$(words $(ECO_SCORE_MODES) $(ECO_SCORE_MODES))
+	mv $$@.tmp $$@
+	rm -f $$(@D)/score_slow.spef $$(@D)/score_fast.spef
+	cat $$@
+endef
+
+$(eval $(call top_eco_score,base))
+$(eval $(call top_eco_score,hold1))
+
+$(TOP_ECO_CHOICE): $(call TOP_ROUND,base)/score.txt $(call TOP_ROUND,hold1)/score.txt scripts/eco_choice.py
+	python3 scripts/eco_choice.py base=$(call TOP_ROUND,base)/score.txt hold1=$(call TOP_ROUND,hold1)/score.txt > $@.tmp
+	mv $@.tmp $@
+	cat $@
+
+# The chosen variant, copied as the variant "eco", with the log and report
+# folders that the flow's GDS step writes into
+$(TOP_ECO)/6_final.odb: $(TOP_ECO_CHOICE)
+	rm -rf $(@D) $(TOP_WORK)/logs/$(PLATFORM)/clct_top/eco $(TOP_WORK)/reports/$(PLATFORM)/clct_top/eco
+	mkdir -p $(@D) $(TOP_WORK)/logs/$(PLATFORM)/clct_top/eco $(TOP_WORK)/reports/$(PLATFORM)/clct_top/eco
+	round=$$(sed -n 's/^chosen //p' $<); [ -n "$$round" ] || exit 1; \
+	for file in 6_1_fill.odb 6_1_fill.sdc 6_final.def 6_final.odb 6_final.spef 6_final.v; do \
+	    cp $(TOP_WORK)/results/$(PLATFORM)/clct_top/$$round/$$file $(@D)/ || exit 1; \
+	done
+
+$(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb
+	$(TOP_LAYOUT_ORFS) FLOW_VARIANT=eco do-gds
+
+.PHONY: top-eco
+top-eco: top-final
+	$(MAKE) --no-print-directory $(TOP_ECO)/6_final.gds
 	$(MAKE) --no-print-directory $(TOP_WORK)/routed.png
 
 # Slice clock pins of the routed top against its registers, with sign-off's
@@ -468,7 +557,7 @@ check-top-clock:
 TOP_LEFS := $(FLOW_HOME)/platforms/$(PLATFORM)/lef
 top-image: $(TOP_WORK)/routed.png
 
-$(TOP_WORK)/routed.png: $(TOP_RESULTS)/6_final.odb scripts/layout_image.py $(SLICE_VIEWS)/clct_slice.lef
+$(TOP_WORK)/routed.png: $(TOP_FINAL)/6_final.odb scripts/layout_image.py $(SLICE_VIEWS)/clct_slice.lef
 	$(OPENROAD) <(printf 'read_db %s\nwrite_def %s\n' $< $(@:.png=.def))
 	python3 scripts/layout_image.py $(@:.png=.def) $@ $(TOP_LEFS)/sg13g2_tech.lef \
 	    $(TOP_LEFS)/sg13g2_stdcell.lef $(abspath $(SLICE_VIEWS))/clct_slice.lef
@@ -478,7 +567,7 @@ TOP_VIEWS      ?= $(TOP_WORK)/views
 TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,clct_top.lef clct_top.gds clct_top.v clct_top_supplies.v \
                       $(foreach corner,$(VIEW_CORNERS),clct_top_$(corner).lib clct_top_$(corner).spef) \
                       $(foreach mode,func mbist shift,clct_top_$(mode).sdc))
-top-views: top-final
+top-views: top-eco
 	$(MAKE) --no-print-directory $(TOP_VIEW_FILES)
 
 .PHONY: top-view-files

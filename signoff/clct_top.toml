@@ -14,8 +14,8 @@ slice_views = "build/clct_slice/views"
 
 [files]
 synth = "build/clct_top/results/ihp-sg13g2/clct_top/base/1_2_yosys.v"
-odb   = "build/clct_top/results/ihp-sg13g2/clct_top/base/6_final.odb"
-gds   = "build/clct_top/results/ihp-sg13g2/clct_top/base/6_final.gds"
+odb   = "build/clct_top/results/ihp-sg13g2/clct_top/eco/6_final.odb"
+gds   = "build/clct_top/results/ihp-sg13g2/clct_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

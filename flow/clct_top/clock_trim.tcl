@@ -13,20 +13,35 @@
 # Here the routed top is extracted with the kit's rules, at sign-off's corner
 # capacitance, and each slice clock pin is measured against the top
 # registers' mean arrival by clock_arrival.tcl, one corner a session, as
-# make check-top-clock measures it. Each delay stage may then change to the
-# other delay cell of its footprint. The choice that leaves the smallest
-# worst error over the four pins and both corners is kept, and the present
-# line is kept on a tie. The nets of a changed stage are routed again.
+# make check-top-clock measures it. Each delay stage may then change to any
+# cell of the table below that fits its own place (no wider than it). The
+# choice that leaves the smallest worst error over the four pins and both
+# corners is kept, and the present line is kept on a tie. The nets of a
+# changed stage are routed again.
+#
+# On signoff_run11's top the line was sg13g2_dlygate4sd1_1 and two
+# sg13g2_dlygate4sd3_1 ahead of its driver, and the pins stood +0.144 to
+# +0.189 ns off their lead at slow and -0.024 to +0.001 ns at fast. The
+# routed register tree had gained about 0.09 ns at slow and 0.02 ns at fast
+# over the clock tree's estimate. The two cells of the first stage's
+# footprint both lengthen the line, so the trim kept it and the check
+# failed; a buffer in place of a delay cell shortens the line mostly at
+# slow.
 
 set trim_dir  [file join $::env(RESULTS_DIR) clock_trim]
 set trim_flow [file dirname [info script]]
 file mkdir $trim_dir
 
-# Cells of one footprint (3.84 x 3.78 um) and their delay at the slow corner
-# under a light load, in ns, as in clock.tcl; the fast corner gives about
-# 0.45 of each.
-set ::trim_delays    {sg13g2_dlygate4sd1_1 0.23 sg13g2_dlygate4sd2_1 0.31}
-set ::trim_fast      0.45
+# Cells and their delay at the slow and the fast corner, in ns, at an input
+# slew of 0.1 ns and a light load, from the kit's Liberty tables
+set ::trim_delays {
+    sg13g2_dlygate4sd3_1 {0.60 0.28}
+    sg13g2_dlygate4sd2_1 {0.31 0.145}
+    sg13g2_dlygate4sd1_1 {0.23 0.105}
+    sg13g2_buf_4         {0.16 0.087}
+    sg13g2_buf_2         {0.135 0.070}
+    sg13g2_buf_1         {0.12 0.062}
+}
 set ::trim_corners   {slow 1.12 slow_1p08V_125C fast 0.88 fast_1p32V_m40C}
 
 # Extraction of the routed top and a SPEF for each corner
@@ -89,16 +104,22 @@ proc trim_measure {dir odb flow} {
     return $errors
 }
 
-# Worst error if the delay line changes by a delay at the slow corner
+# Worst error if the delay line changes by a delay at each corner, given as
+# a dict of corner to change in ns
 proc trim_worst {errors change} {
     set worst 0.0
     dict for {corner row} $errors {
-        set shift [expr {$corner eq "fast" ? $::trim_fast * $change : $change}]
+        set shift [dict get $change $corner]
         foreach error $row {
             set worst [expr {max($worst, abs($error + $shift))}]
         }
     }
     return $worst
+}
+
+# Width of a cell, in database units
+proc trim_width {cell} {
+    return [[[ord::get_db] findMaster $cell] getWidth]
 }
 
 # Stages of the line that may change cell
@@ -118,25 +139,32 @@ if {[llength $stages] == 0} {
 set odb    [trim_extract $trim_dir]
 set errors [trim_measure $trim_dir $odb $trim_flow]
 
-# Every assignment of the stages to the cells of the footprint
+# Every assignment of the stages to the cells that fit their places
 set choices {{}}
 foreach stage $stages {
+    set width [[$stage getMaster] getWidth]
     set grown {}
     foreach choice $choices {
         foreach cell [dict keys $::trim_delays] {
-            lappend grown [concat $choice [list $cell]]
+            if {[trim_width $cell] <= $width} {
+                lappend grown [concat $choice [list $cell]]
+            }
         }
     }
     set choices $grown
 }
 set present    [lmap stage $stages {[$stage getMaster] getName}]
+set no_change  {slow 0.0 fast 0.0}
 set best       $present
-set best_worst [trim_worst $errors 0.0]
+set best_worst [trim_worst $errors $no_change]
 foreach choice $choices {
-    set change 0.0
+    set change $no_change
     foreach stage $stages cell $choice {
-        set change [expr {$change + [dict get $::trim_delays $cell] - \
-                              [dict get $::trim_delays [[$stage getMaster] getName]]}]
+        foreach corner {slow fast} index {0 1} {
+            dict set change $corner [expr {[dict get $change $corner] + \
+                [lindex [dict get $::trim_delays $cell] $index] - \
+                [lindex [dict get $::trim_delays [[$stage getMaster] getName]] $index]}]
+        }
     }
     set worst [trim_worst $errors $change]
     if {$worst < $best_worst - 1e-6} {
@@ -145,7 +173,7 @@ foreach choice $choices {
     }
 }
 puts [format "Clock trim: worst error %.3f ns with %s, %.3f ns expected with %s" \
-          [trim_worst $errors 0.0] $present $best_worst $best]
+          [trim_worst $errors $no_change] $present $best_worst $best]
 if {$best eq $present} {
     puts "Clock trim: the delay line stays as it is"
     return

@@ -150,7 +150,7 @@ and models are read from the kit in place.
 | `make ci` | the test command: lock, design, bench, mutants and coverage of `clct_slice` and `clct_top`, the slice bench harness against the top's RTL, the slice through placement with the floorplan and constraint checks, and early sign-off of both levels, the top's against the placed slice's timing views |
 | `make slice-place` | synthesis, floorplan, grid and placement of the slice |
 | `make slice-eco`, `make slice-views` | the routed and repaired slice, and its hand-off views |
-| `make top-place`, `make top-final`, `make top-views` | the top placed and routed against the routed slice's views, and its hand-off views |
+| `make top-place`, `make top-final`, `make top-eco`, `make top-views` | the top placed and routed against the routed slice's views, its hold repair round on the routed layout (the variant `eco`), and its hand-off views |
 | `make views` | the hand-off views of both levels: GDS, LEF, Liberty of each corner (one corner a session), netlists with and without supply pins, SPEF of each corner and the SDC of each mode |
 | `make signoff` | both levels rebuilt to GDS, `signoff run --record` on `clct_slice` and `clct_top`, then the project's own checks |
 | `make handoff RUN=NAME` | the views of both levels, sign-off's parasitics, flat timing and the simulation results in `build/handoff` with a manifest |
