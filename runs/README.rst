@@ -514,6 +514,28 @@ estimate until extraction.
      - not run
      - 7,453
      - 28 hold buffers, 546 nets rerouted; the port hold needs the fast corner alone (runs/signoff_run11.rst)
+   * - toptrim1
+     - clct_top
+     - trim of ``flow/clct_top/clock_trim.tcl`` at 88ddbc0 on signoff_run11's routed top, 4 threads
+     - routed, trimmed and extracted, not signed
+     - not recorded
+     - not recorded
+     - not recorded
+     - none at global route
+     - 0 (router)
+     - 7,453
+     - first stage ``sg13g2_dlygate4sd1_1`` to ``sg13g2_buf_1``; slice clock pins +0.033 to +0.078 ns slow, -0.068 to -0.043 ns fast (runs/tophold1.rst)
+   * - tophold1
+     - clct_top
+     - hold round of ``flow/clct_top/eco_hold.tcl`` at 88ddbc0 on toptrim1, 4 threads
+     - routed and extracted; sign-off ``--only slack,clocks,electrical``, no sign-off
+     - +0.318 (sign-off slack)
+     - 0.000
+     - +0.0626 at fast (sign-off slack); flat +0.080 at fast
+     - none at global route
+     - 0 (router)
+     - 7,453
+     - 47 hold buffers, 299 nets rerouted; check-top-clock and flat-timing pass (runs/tophold1.rst)
 
 2 Sizing
 ========
@@ -551,6 +573,6 @@ with the same RTL and flow. The counts below leave out the synthesis buffers.
 
 Three templates come nearest the specification's 17,000 cells a slice, so
 ``NUM_TEMPLATES`` is 3 from then on. Each run of the table has a record of its
-own in this folder, gating1, cts1, gating2 and toptap1 share
-``runs/gating1.rst``, and gatefeed1, gatetap1 and gatestrip1 share
-``runs/gating3.rst``.
+own in this folder, except that gating1, cts1, gating2 and toptap1 share
+``runs/gating1.rst``, gatefeed1, gatetap1 and gatestrip1 share
+``runs/gating3.rst``, and toptrim1 and tophold1 share ``runs/tophold1.rst``.
