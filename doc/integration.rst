@@ -129,10 +129,21 @@ the slow and fast figures with placement wires. Routed wires move the slice
 clock pins and the top's registers by different amounts, so after detailed
 routing ``flow/clct_top/clock_trim.tcl`` extracts the routed top, measures
 each slice clock pin at both corners with ``flow/clct_top/clock_arrival.tcl``,
-and changes each delay stage between ``sg13g2_dlygate4sd1_1`` and
-``sg13g2_dlygate4sd2_1``, which share one footprint, where that lowers the
-worst error (``runs/signoff_run2.rst``). ``make check-top-clock`` then holds
-each slice clock pin to within 0.125 ns of that lead at both corners.
+and changes each delay stage to another delay cell or buffer that fits its
+place, where that lowers the worst error over both corners
+(``runs/signoff_run2.rst``; in release 1.0 and 1.1 only between
+``sg13g2_dlygate4sd1_1`` and ``sg13g2_dlygate4sd2_1``, which share one
+footprint, and from release 1.2 also to ``sg13g2_buf_4``, ``_2`` or ``_1``,
+``runs/tophold1.rst``). ``make check-top-clock`` then holds each slice clock
+pin to within 0.125 ns of that lead at both corners.
+
+From release 1.2 the routed top gets one hold repair round with the fast
+corner alone (``flow/clct_top/eco_hold.tcl``, ``make top-eco``): the port
+delays count from the register nearest the mean arrival, chosen again at
+each corner, so hold at the ports is repaired in the view that sign-off
+times. The round and the routed top before it are scored at both corners in
+every mode, and the better one becomes the variant ``eco``, from which the
+top's views are written.
 
 In release 1.2 the top's registers hang behind one register tap and the
 clock gates sit at the roots of their own subtrees, all on the tree behind

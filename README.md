@@ -211,6 +211,7 @@ changes against release 1.1 are listed below.
 | Clock tree | `sg13g2_buf_8` with `sg13g2_buf_4` at the leaves from the tree builder (`CTS_ARGS` in `flow/*/config.mk`, run cts1), where release 1.1 used `sg13g2_buf_16` (`runs/power1.rst`). The roots and the top's slice trunk stay `sg13g2_buf_16`. Each gate stands at the root of its own subtree, which `flow/common/clock_balance.tcl` balances with the taps' subtrees. In the slice each gate stands in the west side strip at its registers' height, and a group that spans regions has one tap a region there (`flow/clct_slice/clock_taps.tcl`, runs gatestrip1 and gating3). |
 | Outline | the slice outline derived again at 54% from the smaller netlist, which changes the slice's LEF and the top's outline. Pins, pin order and pin edges are those of release 1.1. |
 | ECO rounds | the two smallest buffers left out while slew and setup are repaired (`flow/common/eco.tcl`, run gating1); nets that repair makes or changes are timed with wires estimated from placement; each of the three rounds is scored in `func`, `mbist` and `shift` at both corners, and the best one becomes the variant `eco` (`scripts/eco_score.tcl`, `scripts/eco_choice.py`, `runs/gating3.rst`) |
+| Top's routed repair | the delay-line trim after detailed routing may put any delay cell or buffer that fits a stage's place (`flow/clct_top/clock_trim.tcl`), and one hold round with the fast corner alone on the routed top (`flow/clct_top/eco_hold.tcl`) is scored against the routed top before it, the better one becoming the variant `eco` (`make top-eco`, runs toptrim1 and tophold1, `runs/tophold1.rst`) |
 | Sign-off | power goals of 56.0 mW a slice and 257.2 mW in all (`signoff/*.toml`), and no ECO configuration |
 
 The figures of release 1.2 against release 1.1 are listed below.
