@@ -13,7 +13,7 @@ Block in the chip
 =================
 
 TROUTDALE-CLCT is a hard block in IHP SG13G2 of 4,026.24 x 1,988.28 um in
-release 1.2 (run signoff_run7, not signed off) and 4,026.24 x 2,029.86 um in
+release 1.2 (signing run signoff_run12) and 4,026.24 x 2,029.86 um in
 releases 1.0 and 1.1 (run signoff_run3). It sits on a muon endcap chamber
 board beside the link deserializer, which abuts its south edge, delivers
 the comparator hits of one chamber and takes back two trigger primitives per
@@ -809,9 +809,8 @@ states which views change at each level.
 
 The figures that release 1.2 changes for the chip are listed below against
 release 1.1. The release 1.1 column is the signing run signoff_run6
-(``runs/release-1.1.rst``), and the release 1.2 column the run
-signoff_run11, whose slice signed off and whose top did not
-(``runs/release-1.2.rst``).
+(``runs/release-1.1.rst``), and the release 1.2 column the signing run
+signoff_run12 (``runs/release-1.2.rst``).
 
 ============================================  ===================  ===============================================================
 Figure                                        Release 1.1          Release 1.2
@@ -821,14 +820,14 @@ Slice outline (um)                            980.16 x 1,761.48    980.16 x 1,71
 South band height (um)                        249.48               249.48
 Channels between slices (um)                  29.76 to 30.24       29.76 to 30.24
 Slice insertion delay, slow and fast (ns)     1.647 and 0.768      2.896 and 1.294 (after the top's clock tree)
-Slice clock lead less insertion, slow (ns)    +0.006 to +0.081     +0.144 to +0.189 (missed; limit 0.125)
-Slice clock lead less insertion, fast (ns)    -0.095 to -0.040     not read on the routed top; -0.030 to -0.028 after the clock tree
+Slice clock lead less insertion, slow (ns)    +0.006 to +0.081     +0.035 to +0.080 (limit 0.125)
+Slice clock lead less insertion, fast (ns)    -0.095 to -0.040     -0.068 to -0.042
 Flat setup slack, slow (ns)                   +0.109               +0.034
-Flat hold slack, fast (ns)                    +0.064               -0.007 (missed; -0.030 at slow)
+Flat hold slack, fast (ns)                    +0.064               +0.080 (+0.254 at slow)
 Longest ``clk`` chain of the top (flops)      781                  770
 BIST on the routed netlists (cycles)          5,134                5,134
 Power at the workload, a slice (mW)           62.5                 52.61
-Power at the workload, the block (mW)         270.8                231.18
+Power at the workload, the block (mW)         270.8                231.20
 Slice's static IR drop, VDD and VSS (%)       0.099 and 0.102      0.098 and 0.139
 Top's static IR drop, VDD and VSS (%)         0.291 and 0.223      0.255 and 0.233
 ============================================  ===================  ===============================================================
@@ -941,24 +940,18 @@ Known limits
 ============
 
 Release 1.1 was signed off on the build of run signoff_run6, at the slice,
-release 1.0's top and the ECO'd top. Release 1.2 is not signed off. In
-signoff_run7 (commit 8ef218e) the slice's whole run ended in SIGNOFF FAIL with
-27 checks passed and two failed, hold by -0.006 ns at fast from ``scan_in[1]``
-and clock slew of 298.5 ps against 150 ps at 44 gated clock pins, while setup
-was met by +0.302 ns and the slice drew 48.9 mW against the goal of 56.0 mW.
-DRC, LVS, IR, equivalence, gate simulation, coverage and mutants passed. In
-signoff_run8 (commit 706bd4b) every slice check that finished passed except
-slack (setup -1.133 ns at slow, hold -0.060 ns at fast), clocks (port skew
-0.582 ns against 0.5 ns) and electrical (slew 3.194 ns against 2.507 ns and
-447 fF against 300 fF on a channel net rerouted by the second ECO round), and
-the top's clock tree stage failed in detailed placement (DPL-0036), so its top
-was never built. The top of signoff_run7's build, signed off in a
-continuation of that run, ended in SIGNOFF FAIL with 29 checks passed and
-only ``levels`` failed, because the slice's report says FAIL. It met setup
-by +0.592 ns and hold by +0.033 ns at fast, the block drew 216.05 mW against
-the goal of 257.2 mW (release 1.1: 270.77 mW), and every own check passed on
-that build. Open items stand in ``tb/pending``. Figures below
-that name signoff_run3 are those of release 1.0, whose slice release 1.1 kept.
+release 1.0's top and the ECO'd top. Release 1.2 is signed off on the build
+of the signing run signoff_run12 (``runs/signoff_run12.rst``): both levels
+ended in SIGNOFF PASS in their whole and release runs, and every own check
+passed. The slice met setup by +0.034 ns and hold by +0.080 ns, the top met
+setup by +0.310 ns and hold by +0.0633 ns at fast, and the block drew 231.20
+mW against the goal of 257.2 mW (release 1.1: 270.77 mW). The earlier runs
+of release 1.2, signoff_run7 to signoff_run11, failed and are recorded in
+``runs/``; the last of them, signoff_run11, missed hold at the top by
+0.0197 ns at fast on ``hit_data[255]``, which the top's hold round with the
+fast corner alone mends from signoff_run12 on. Open items stand in
+``tb/pending``. Figures below that name signoff_run3 are those of release
+1.0, whose slice release 1.1 kept.
 The table below lists what the hand-off rests on and what has not been run,
 each with its reason.
 
@@ -1006,8 +999,9 @@ each with its reason.
    * - Slice power
      - The slice's Liberty view carries no power. The top's power and IR-drop
        runs count each slice at the figure of the slice's own sign-off run,
-       62.5 mW in signoff_run3, and in release 1.2 48.9 mW in signoff_run7
-       and 50.7 mW in signoff_run8.
+       62.5 mW in signoff_run3, and in release 1.2 52.61 mW in the signing
+       run signoff_run12 (48.9 mW in signoff_run7 and 50.7 mW in
+       signoff_run8).
    * - Power figures
      - Power is computed at the typical corner in ``func`` from the
        workload's activity, simulated without cell delays, so glitch power is

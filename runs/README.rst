@@ -536,6 +536,28 @@ estimate until extraction.
      - 0 (router)
      - 7,453
      - 47 hold buffers, 299 nets rerouted; check-top-clock and flat-timing pass (runs/tophold1.rst)
+   * - signoff_run12
+     - clct_slice
+     - 1089d1b, at 88ddbc0 before the changed files were read, ``make signoff`` from an empty build
+     - GDS, whole sign-off run SIGNOFF PASS (29 passed), release run SIGNOFF PASS (30 passed)
+     - +0.034 (round 1 of 3, chosen)
+     - 0.000
+     - +0.080 at fast
+     - none at global route
+     - 0 (router), kit deck clean in 1,342 s
+     - 15,863
+     - as signoff_run11: port skew 0.472 ns; 52.61 mW (runs/signoff_run12.rst)
+   * - signoff_run12
+     - clct_top
+     - as above
+     - GDS, whole sign-off run SIGNOFF PASS (30 passed), release run SIGNOFF PASS (31 passed); every own check passed
+     - +0.310; flat +0.034
+     - 0.000
+     - +0.0633 at fast (hold round hold1 chosen); flat +0.080 at fast
+     - none at global route
+     - 0 (router), kit deck with the extra rules clean in 1,155 s
+     - 7,453
+     - trim to ``sg13g2_buf_1``, 43 hold buffers; slice clock pins +0.035 to +0.080 ns slow, -0.068 to -0.042 ns fast; 231.20 mW in all
 
 2 Sizing
 ========

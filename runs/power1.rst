@@ -414,3 +414,18 @@ branches to them with delay buffers. The flops draw 8.51 mW, as in
 signoff_run7 (8.50 mW). The core still draws 39.59 mW
 (14.6%) less than release 1.1 and meets the goal of 257.2 mW; the slice
 meets its goal of 56.0 mW.
+
+4 The signing run signoff_run12
+===============================
+
+The signing run signoff_run12 (``runs/signoff_run12.rst``) rebuilt the slice
+exactly as signoff_run11 did, so its power is the same: 52.6093 mW a slice,
+12.6466 mW of it in the clock network, 8.5097 in the flops, 28.7543 in the
+banks and 2.6986 in other cells. The top's hold round (43 hold buffers) and
+the trimmed delay line (``sg13g2_buf_1`` in place of
+``sg13g2_dlygate4sd1_1``) leave its own cells at 20.7585 mW against 20.7408
+mW: clock network 11.4301 mW, flops 8.0374 mW and other cells 1.2910 mW.
+``make power-breakdown POWER_LEVEL=clct_top`` on the run's sign-off folder
+(exit 0 at 18:19:26 UTC) puts 5.7715 mW of it in the clock network above
+the leaves. The core draws 231.1955 mW, 39.57 mW (14.6%) less than release
+1.1, and meets the goal of 257.2 mW.

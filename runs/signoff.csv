@@ -17,16 +17,16 @@ clct_slice,wire_length_um,1.82371e+06
 clct_top,bench_cycles_per_evaluation,3
 clct_top,bench_mbist_cycles,5134
 clct_top,bench_prompt_latency_cycles,15
-clct_top,cell_area_um2,265385
+clct_top,cell_area_um2,266123
 clct_top,core_area_um2,7.91411e+06
 clct_top,die_area_um2,8.00529e+06
 clct_top,excepted_endpoints,474
 clct_top,exceptions,12
-clct_top,hold_slack_ns,-0.019677
+clct_top,hold_slack_ns,0.063344
 clct_top,max_delays_ns,28.3166
 clct_top,period_ns,8.3166
-clct_top,power_mw,231.178
-clct_top,setup_slack_ns,0.345868
+clct_top,power_mw,231.196
+clct_top,setup_slack_ns,0.309774
 clct_top,synth_cells,7453
 clct_top,timed_endpoints,23478
-clct_top,wire_length_um,1.85531e+06
+clct_top,wire_length_um,1.86184e+06

@@ -17,38 +17,35 @@ south, with both wide interfaces on the south edge.
 
 ![Routed slice of release 1.2: four banks in one column, the channels between the bank pairs, the core region and the port strip along the south edge](doc/images/clct_slice_routed_r12.png)
 
-The routed top and slice of release 1.2 in the run signoff_run11, whose slice
-signed off and whose top did not (`make top-image`, `make slice-image`, pictures by
+The routed top and slice of release 1.2 in the signing run signoff_run12
+(`make top-image`, `make slice-image`, pictures by
 `scripts/layout_image.py`). The pictures of earlier releases stay in
 `doc/images/`: release 1.1's top as `clct_top_eco1_routed.png`, and release
 1.0's top and slice as `clct_top_routed.png` and `clct_slice_routed.png`.
 
 **Status.** Release 1.2 adds clock gates for power in a new RTL revision,
-built from RTL to GDS (section Release 1.2). Release 1.2 is not signed off.
-In signoff_run11, one `make signoff` from an empty build (started at commit
-b0d6132 and carried to 1b2f9f7 before the changed files were read,
-`runs/signoff_run11.rst`), the slice ended in SIGNOFF PASS with 29 checks
-passed: setup +0.034 ns, hold +0.080 ns, port skew 0.472 ns against 0.5 ns,
-52.61 mW against the goal of 56.0 mW. The top ended in SIGNOFF FAIL on one
-check, slack, with hold -0.0197 ns at the fast corner at 3 endpoints (the
-input `hit_data[255]` to its framing register), while its 29 other checks
-passed, setup was met by +0.346 ns and the block drew 231.18 mW against the
-goal of 257.2 mW (release 1.1: 270.77 mW). Of the own checks, flat timing
-failed on the same endpoint (hold -0.030 ns at slow, -0.007 ns at fast) and
-`check-top-clock` found the slice clock pins 0.144 to 0.189 ns off their
-lead at slow against 0.125 ns; every other own check passed
-(`runs/signoff_run11.rst`). Release 1.1, which added the register
+built from RTL to GDS (section Release 1.2), and is signed off in the
+signing run signoff_run12: one `make signoff` from an empty build (started
+at commit 1089d1b and carried to 88ddbc0 before the changed files were
+read, `runs/signoff_run12.rst`). Both levels ended in SIGNOFF PASS in their
+whole runs (the slice with 29 checks passed, the top with 30) and in their
+release runs, and every own check passed. The slice met setup by +0.034 ns
+and hold by +0.080 ns with a port skew of 0.472 ns against 0.5 ns, the top
+met setup by +0.310 ns and hold by +0.0633 ns, the slice clock pins stood
+within 0.080 ns of their lead at both corners, and the block drew 231.20 mW
+against the goal of 257.2 mW (release 1.1: 270.77 mW). One item stays open
+in `tb/pending`: a surviving mutant of the slice that the locked bench
+cannot see (section Open items). Release 1.1, which added the register
 `TRIGGER_COUNT` as a functional ECO, was signed off in the signing run
 signoff_run6 at commit 867b387 (`runs/release-1.1.rst`). Section Releases
-names the commit and commands that rebuild each release, and open items stand
-in `tb/pending` (section Open items).
+names the commit and commands that rebuild each release.
 
 ## Targets and results
 
 The table below compares the specification's targets with release 1.2 in
-the run signoff_run11, built by one `make signoff` from an empty build
-(commit 1b2f9f7, `runs/signoff_run11.rst`), whose slice signed off and
-whose top did not (`runs/release-1.2.rst`), and with release 1.1 in the
+the signing run signoff_run12, built by one `make signoff` from an empty
+build (commit 88ddbc0, `runs/signoff_run12.rst`, `runs/release-1.2.rst`),
+and with release 1.1 in the
 signing run signoff_run6 at commit 867b387 (`runs/release-1.1.rst`).
 The RTL figures come from the bench (sign-off checks `bench` and
 `gatesim`), the layout figures from the sign-off runs and the project's own
@@ -58,8 +55,8 @@ typical views.
 
 | Target | Limit | Release 1.2 | Release 1.1 | Source |
 |---|---|---|---|---|
-| Core clock, slow corner, setup, every mode | 8.3166 ns, WNS >= 0 | slice +0.034 ns, top +0.346 ns (sign-off, extracted); flat +0.034 ns | slice +0.219 ns, top +0.109 ns; flat +0.109 ns | sign-off runs, `make flat-timing` |
-| Hold, every corner and mode | >= 0 | slice +0.080 ns at fast, top -0.0197 ns at fast on 3 endpoints (sign-off, missed); flat -0.030 ns at slow and -0.007 ns at fast on the same input path (missed) | slice +0.132 ns, top +0.021 ns; flat +0.064 ns at fast | sign-off runs, `make flat-timing` |
+| Core clock, slow corner, setup, every mode | 8.3166 ns, WNS >= 0 | slice +0.034 ns, top +0.310 ns (sign-off, extracted); flat +0.034 ns | slice +0.219 ns, top +0.109 ns; flat +0.109 ns | sign-off runs, `make flat-timing` |
+| Hold, every corner and mode | >= 0 | slice +0.080 ns at fast, top +0.0633 ns at fast (sign-off); flat +0.080 ns at fast, +0.254 ns at slow | slice +0.132 ns, top +0.021 ns; flat +0.064 ns at fast | sign-off runs, `make flat-timing` |
 | Throughput | 3 cycles an evaluation | 3.000 | 3.000 | bench `test=workload` |
 | Prompt latency | 18 cycles | 15, depth 2 | 15 (depth 2) | bench `test=workload` |
 | Memory BIST, March C- on 16 banks | 6,000 cycles | 5,134 on RTL and on the routed netlists | 5,134 on RTL and on the routed netlists | bench `test=mbist`, `make bist-netlist` |
@@ -70,7 +67,7 @@ typical views.
 | Outline (goal) | slice 1,731,000 um2, top 8,190,000 um2 | 1,685,777 and 8,005,292 um2 | 1,726,532 and 8,172,704 um2 | sign-off `goals` |
 | Scan chain length | 1,100 flops | 604 (slice), 770 (top `clk`) and 87 (`pclk`); every chain shifted on the routed netlists | 604, 781 and 87; every chain shifted on the routed netlists | `make scan-shift-slice`, `make scan-shift-top` |
 | Bank clock advance | >= 0.85 ns slow, >= 0.35 ns fast | 2.234 ns slow, 0.962 ns fast | 1.050 ns slow, 0.453 ns fast | `make check-slice-clock` |
-| Slice clock lead at the top | within 0.125 ns of the insertion | +0.144 to +0.189 ns at slow (missed); fast not read, since the check stops at the first corner that fails (+0.085 to +0.087 ns slow and -0.030 to -0.028 ns fast after the clock tree) | +0.006 to +0.081 ns slow, -0.095 to -0.040 ns fast | `make check-top-clock` |
+| Slice clock lead at the top | within 0.125 ns of the insertion | +0.035 to +0.080 ns at slow, -0.068 to -0.042 ns at fast | +0.006 to +0.081 ns slow, -0.095 to -0.040 ns fast | `make check-top-clock` |
 | Functional macro path slack | 0.4 ns | 2.887 ns (bank 2 read data) | 1.776 ns (bank 2 read data) | `make check-macro-slack` |
 | Static IR drop | 3% a rail, 1.5% a level | slice 0.098% VDD and 0.139% VSS, top 0.255% and 0.233% | slice 0.099% and 0.102%, top 0.291% and 0.223% | `make check-ir-split` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | no TopMetal2 line is wider than 5 um (66 shapes) | no TopMetal2 line is wider than 5 um | `make check-tm2-spacing` |
@@ -78,7 +75,7 @@ typical views.
 | Coverage of lines and branches | 90% | slice 100% of lines and 99.1% of branches, top 100% and 99.6% | 100% and 100% at both levels and on the patched top | sign-off `coverage` |
 | Mutants caught | 85% all, 70% control | slice 29 of 30 and 18 of 20, top 29 of 30 and 18 of 20 | slice 30 of 30 and 18 of 20, patched top 29 of 30 and 18 of 20 | sign-off `mutants` |
 | No control output unknown after reset | none | none in the four-state run | none in the four-state run | `make four-state` |
-| Power at the workload (goal) | slice 56.0 mW, top 257.2 mW | 52.61 mW a slice, 231.18 mW in all | 62.5 mW a slice, 270.8 mW in all | sign-off `power`, `goals` |
+| Power at the workload (goal) | slice 56.0 mW, top 257.2 mW | 52.61 mW a slice, 231.20 mW in all | 62.5 mW a slice, 270.8 mW in all | sign-off `power`, `goals` |
 
 The power goals are the project's own. The top's is 5% below release 1.1's
 270.77 mW, and the slice's is release 1.1's 62.51 mW less the 6.73 mW that
@@ -164,11 +161,11 @@ and models are read from the kit in place.
 `.ci/run` calls `make ci`. The design is signed off only when a whole
 `signoff run` ends in SIGNOFF PASS at both levels and the own checks pass
 on the same build. `make signoff` took 1 hour 57 minutes in run
-signoff_run6. In signoff_run11 the slice's whole run ended 1 hour 27
-minutes after the start and the top's 1 hour 53 minutes after it, with the
-slice's three ECO rounds and their scores taking about 40 minutes at 8
-threads, and `make own-checks` repeats the own checks on the
-built levels. `make power-breakdown` reads the sign-off run's folder
+signoff_run6 and 2 hours 24 minutes in signoff_run12, where the slice's
+whole run ended 1 hour 21 minutes after the start and the top's 1 hour 55
+minutes after it, with the slice's three ECO rounds and their scores taking
+about 35 minutes and the top's hold round and scores about 10 minutes at 8
+threads. `make own-checks` repeats the own checks on the built levels. `make power-breakdown` reads the sign-off run's folder
 (`POWER_SIGNOFF_DIR`, `build/signoff/LEVEL` by default), so it follows
 `make signoff`. The south band's rows are cut into pieces of at most 250 um
 (`TOP_BAND_PIECE_UM`, 236 um in releases 1.0 and 1.1). With full rows
@@ -187,7 +184,7 @@ manifest records.
 | 1.0 | signoff_run3 | b065d87 (records up to 7902299) | `make signoff`, then `make handoff RUN=NAME` | the slice and the top |
 | 1.1 | signoff_run6 | 081ef3c (layout and scripts of 867b387) | `make signoff`, then `make views` and `make handoff RUN=NAME` | the slice and the ECO'd top |
 | 1.1, release 1.0 from the same build | signoff_run6 | 081ef3c | after the above, `make own-checks`, then `make handoff-1.0 RUN=NAME` | the slice and release 1.0's top, which the ECO started from |
-| 1.2, not signed off | none (signoff_run11 at 1b2f9f7 signed off the slice, not the top; runs 7 to 10 failed) | the head commit, which adds only records and the open items in `tb/pending` to 1b2f9f7 | `make signoff`, then `make views` and `make handoff RUN=NAME` | the slice and the top |
+| 1.2 | signoff_run12 | the release commit, which adds only records to 88ddbc0 (runs 7 to 11 failed) | `make signoff`, then `make views` and `make handoff RUN=NAME` | the slice and the top |
 
 At commit 081ef3c `make signoff` ends with the own checks of the ECO'd top,
 and `make handoff-1.0` takes its flat timing and simulation results from
@@ -218,10 +215,10 @@ The figures of release 1.2 against release 1.1 are listed below.
 
 | Figure | Release 1.1 | Release 1.2 |
 |---|---|---|
-| Power at the workload, slice and all (mW) | 62.5 and 270.8 | 52.61 a slice and 231.18 in all (signoff_run11) |
-| Slice die (um) | 980.16 x 1,761.48 | 980.16 x 1,719.90 (signoff_run11) |
-| Top die (um) | 4,026.24 x 2,029.86 | 4,026.24 x 1,988.28 (signoff_run11) |
-| Top setup and hold slack, sign-off (ns) | +0.109 and +0.021 | +0.346 and -0.0197 (signoff_run11) |
+| Power at the workload, slice and all (mW) | 62.5 and 270.8 | 52.61 a slice and 231.20 in all (signoff_run12) |
+| Slice die (um) | 980.16 x 1,761.48 | 980.16 x 1,719.90 (signoff_run12) |
+| Top die (um) | 4,026.24 x 2,029.86 | 4,026.24 x 1,988.28 (signoff_run12) |
+| Top setup and hold slack, sign-off (ns) | +0.109 and +0.021 | +0.310 and +0.0633 (signoff_run12) |
 
 `runs/release-1.2.rst` compares every figure of the targets table and the
 power of each group, and `doc/integration.rst` (section Release 1.2) states
@@ -259,22 +256,22 @@ checksums.
 
 ## Open items
 
-Open items stand in `tb/pending`, which holds the rows below.
+Open items stand in `tb/pending`, which holds the row below.
 
 | Key | Item | Test that would catch it |
 |---|---|---|
 | `slice-mutant-15` | draw 15 of the slice's mutants (`!core_rst_n` stuck at 1 in the enable of the BIST port register gate, `rtl/slice/clct_slice.sv` line 142) survives: the gate then stays open, which changes no register value, port or cycle, only power, so the locked bench cannot see it (`runs/mutants.rst`) | a bench check that counts the edges of each gated clock outside its enable, or a power bound per gate |
-| `clct_top:slack` | hold -0.0197 ns at fast in every mode at 3 endpoints, `hit_data[255]` to `u_framer.data0[255]`, in signoff_run11: the port delay counts from the register nearest the mean arrival and the capturing register is clocked 0.20 ns after it, while the top's own repair read the constraints that an earlier stage wrote, and the top has no routed repair round (`runs/signoff_run11.rst`) | sign-off `slack`, `make flat-timing` (hold -0.030 ns at slow, -0.007 ns at fast on the same path) |
-| `clct_top-clock-lead` | slice clock pins 0.144 to 0.189 ns off their lead at slow on the routed top of signoff_run11 against 0.125 ns, where the clock tree stage's estimate gave +0.085 to +0.087 ns; the delay line is trimmed on that estimate only | `make check-top-clock` |
 
-The weaknesses below stand from releases 1.0 and 1.1, each with its run.
-Release 1.2's figures for them are in `runs/release-1.2.rst`.
+The weaknesses below stand from releases 1.0, 1.1 and 1.2, each with its
+run. Release 1.2's figures for them are in `runs/release-1.2.rst`.
 
 - The top's registers arrive 0.05 to 0.10 ns before the slices' at the
   fast corner, since one delay line serves both corners (`runs/top_run2.rst`).
-- The slice clock pins' lead is judged only on the routed top, where the
-  delay line is trimmed in steps of 0.08 ns at slow, and the pins stood up
-  to 0.095 ns off it against a tolerance of 0.125 ns (`runs/signoff_run2.rst`).
+- The slice clock pins' lead is judged only on the routed top. Up to
+  release 1.1 the delay line was trimmed in steps of 0.08 ns at slow and the
+  pins stood up to 0.095 ns off it against a tolerance of 0.125 ns
+  (`runs/signoff_run2.rst`); in release 1.2 a stage may also take a buffer,
+  and the pins stood up to 0.080 ns off (`runs/signoff_run12.rst`).
 - The top's share of static IR drop rose from 0.125% to 0.291% with the
   band's rows cut, at clock buffers on the bottom row (`runs/signoff_run2.rst`).
 - A clear or a read of `TRIGGER_COUNT` can never meet its increment in one
@@ -293,3 +290,7 @@ Release 1.2's figures for them are in `runs/release-1.2.rst`.
 - Power comes from a workload simulation without cell delays, so glitch
   power is left out, and the bank power rests on the kit's typical bank
   Liberty (`runs/power1.rst`).
+- The top's routed hold round loads the fast corner alone, so it does not
+  see setup at slow; the round's score and sign-off judge that afterwards
+  (setup +0.310 ns in signoff_run12, +0.346 ns before the round). The
+  slice meets setup at sign-off by +0.034 ns (`runs/signoff_run12.rst`).
