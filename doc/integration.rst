@@ -593,15 +593,13 @@ run as follows:
 #. Lower ``mbist_en``. This clears ``mbist_done`` and ``mbist_fail``.
    ``BIST_FAIL_MAP`` keeps the result until the next entry.
 
-The test takes 5,134 cycles on the routed netlists of release 1.1 in the
-signing run signoff_run6 (``make bist-netlist``) and on the RTL (bench test
-``mbist`` in its sign-off runs). In release 1.2 it takes 5,134 cycles on the
-RTL and on the routed netlists (signoff_run7).
-The test overwrites the history that the delayed classes read, and no
-primitive is sent from the rise of ``mbist_en`` until the pipeline has
-drained after it falls. The delayed classes return once the
-history has filled again, which takes one crossing more than their lateness.
-With bit 1 of ``CONTROL`` set, every bank must fail.
+The test takes 5,134 cycles on the RTL (bench test ``mbist``) and on the routed
+netlists (``make bist-netlist``) in the signing run signoff_run12. The test
+overwrites the history that the delayed classes read, and no primitive is sent
+from cycle ``e + 1`` of the entry (Interface Specification, section Entry and
+exit) until the pipeline has drained after ``mbist_en`` falls. The delayed
+classes return once the history has filled again, which takes one crossing more
+than their lateness. With bit 1 of ``CONTROL`` set, every bank must fail.
 
 Timing exceptions
 =================

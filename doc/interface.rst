@@ -288,8 +288,9 @@ templates 0 to 2 are in use.
    * - ``bist_clear``
      - in
      - 1
-     - Clears the sticky fail bits. A clear wins over a mismatch in the same
-       cycle.
+     - Clears the sticky fail bits. A clear at the pins in cycle ``c`` removes
+       the mismatches of compared reads at the pins up to cycle ``c - 3``.
+       Reads after that can set the bits again.
    * - ``bist_fail``
      - out
      - 4
@@ -340,7 +341,8 @@ below. Cycles are counted as in the latency table of the Specification, so word
 =====  ==============================================================================
 Cycle  Event
 =====  ==============================================================================
-1      word 0 in the input port register, configuration of the crossing sampled
+1      word 0 in the input port register. The crossing takes the ``cfg_*`` inputs
+       that were at the pins together with word 0.
 2      read for delayed 1 at the macro pins, address ``(n - L1) mod 512``
 3      word 2 in the input port register, read for delayed 2 at the macro pins
 4      write of row ``n`` at the macro pins
@@ -430,8 +432,9 @@ Alignment and slips
 When the input register holds a valid framed word while the grid phase is
 ``q``, the new depth is ``(3 - q) mod 3``, so that the framed word leaves the
 buffer at phase 0. The new depth is applied at the next output cycle of phase
-0, or at once when ``q`` is 0, and the slot being output is never cut. The first
-framed word after the core reset only sets the depth.
+0, or at once when ``q`` is 0, and the slot being output is never cut. When more
+than one framed word comes before that cycle, the depth of the last one is
+applied. The first framed word after the core reset only sets the depth.
 
 Every later framed word has one of three outcomes, which depend on the grid
 phase ``q`` and the old depth as listed below. Each entry gives the new depth
@@ -666,10 +669,14 @@ The rules below apply to every access.
 * The core captures an access in a cycle of grid phase 1 and performs it in the
   following cycle of phase 2. A read returns the value that the register holds
   in that phase-2 cycle. A write returns ``apb_rdata`` 0.
-* An access that begins before the ``pclk`` side has seen the core-alive flag
-  high ends with ``apb_slverr``, reads 0 and changes nothing. This holds while
-  the core is in reset and for a few cycles after it (section Resets). The
-  earliest such ``apb_slverr`` comes after one wait state.
+* An access ends with ``apb_slverr``, reads 0 and changes nothing when the
+  ``pclk`` side has not seen the core-alive flag high by the ``pclk`` edge that
+  starts its access phase. When the access waits for an earlier handshake or
+  an APB reset to end, the flag must instead be seen by the edge at which that
+  wait ends. The ``pclk`` side sees the flag at the second ``pclk`` edge after
+  the flag rises. The flag is low while the core is in reset and for a few
+  cycles after it (section Resets). The earliest such ``apb_slverr`` comes
+  after one wait state.
 * After an APB reset an access waits, with wait states, until the
   synchronizers of the ``pclk`` side have settled, and is then performed.
 
@@ -826,7 +833,9 @@ The macro idle rule holds at every bank, since neither port makes an access in
 the cycle before and the cycle after ``A_BIST_EN`` changes. ``mbist_en`` must
 stay high until ``mbist_done`` rises. If it falls earlier, the controller stops
 issuing operations, keeps the idle rule and runs the exit steps, and
-``mbist_done`` does not rise.
+``mbist_done`` does not rise. A rise of ``mbist_en`` during the exit starts a
+new test once the exit has ended, with cycle ``e`` at ``x + 3`` at the
+earliest.
 
 BIST against live traffic
 -------------------------
@@ -911,16 +920,20 @@ the top leaves reset, two or three edges after ``rst_n`` rises. The slices leave
 reset one cycle after the top, before the first word reaches their input port
 registers. ``prim_valid`` and ``prim_data`` stay low from the assertion until
 the first slot after the release reaches the output. ``mbist_done`` and
-``mbist_fail`` are low during the reset. When ``mbist_en`` is high at the
-release, BIST starts as on a rise.
+``mbist_fail`` are low during the reset. When ``mbist_en`` is high as the
+top leaves reset, BIST starts as on a rise at the pin in the first cycle after
+that, so ``mbist_done`` rises at the 5,136th ``clk`` edge after ``rst_n``
+rises, or at the 5,137th when the reset synchronizer resolves late.
 
 APB accesses during a core reset, and until the core-alive flag is seen high
-again, end with ``apb_slverr``, read 0 and change nothing. An access in the
-first ``pclk`` cycle after ``rst_n`` rises is such an access. The core's
-request synchronizer resets to 1, and after its reset the core ignores the
-request until it has seen it low once, so a request from before the reset is
-never performed. The core's read data and error register has no reset and
-keeps its value.
+again, end with ``apb_slverr``, read 0 and change nothing. An access whose
+setup phase starts at the first ``pclk`` edge after ``rst_n`` rises is such an
+access when that edge comes before the core-alive flag rises, and it is
+performed normally when the edge comes after it. When the two nearly coincide,
+either outcome can occur. The core's request synchronizer resets to 1, and
+after its reset the core ignores the request until it has seen it low once, so
+a request from before the reset is never performed. The core's read data and
+error register has no reset and keeps its value.
 
 APB reset alone
 ---------------
@@ -990,9 +1003,9 @@ normally returns the value read by the core.
      - Nothing is lost. After the release the slave waits for the acknowledge
        to fall before its next request.
 
-When both resets are asserted together, both sides return to idle, and the
-first access after both releases is performed once the core-alive flag is seen
-high.
+When both resets are asserted together, both sides return to idle. When both
+are released within one ``pclk`` cycle of each other, the first access after
+the releases is held with wait states and then performed.
 
 Ports while in reset
 --------------------
@@ -1017,7 +1030,7 @@ below lists each port group.
      - accesses end with ``apb_slverr`` and change nothing
      - ``apb_ready`` low, accesses wait
    * - ``mbist_en``
-     - ignored, and taken as a rise at the release if high
+     - ignored, and taken as a rise when the top leaves reset if high
      - unaffected
    * - ``mbist_done``, ``mbist_fail``
      - low
