@@ -496,3 +496,86 @@ in every cycle. That changes no register value, port or cycle, only power,
 so the locked bench cannot see it. ``tb/pending`` lists it with the test
 that would catch it: a bench check that counts the edges of each gated clock
 outside its enable, or a power bound for each gate.
+
+Parity flag reset
+=================
+
+A lost reset of a bank channel's parity flag passed every run of the locked
+bench at both levels. The fault leaves the reset branch of ``stat_parity``
+in ``rtl/slice/clct_slice_channel.sv`` empty. The flag then keeps its value
+through a core reset. The slices leave reset one cycle after the top
+(Interface Specification, section Core reset alone), so when the reset falls
+in a cycle in which the banks flag parity, the top's register file counts
+the held flags as it leaves reset, and ``PARITY_COUNT`` reads nonzero
+although no parity event followed the reset. At the slice's pins
+``stat_parity`` stays high during the reset, which section Ports while in
+reset forbids. The locked bench never resets the core while parity
+injection is on, so neither shows.
+
+The locked bench cannot change, so the test stands in a bench beside it,
+``tb/clct_parity_reset_tb.sv``, which both sign-off configurations name as
+an extra bench. It injects parity errors at ``LATENESS1`` 8 and
+``LATENESS2`` 12, reads ``PARITY_COUNT`` to see that events were counted,
+and resets the core in each of the three cycles of a slot, timed from a
+prompt primitive. Both delayed classes flag parity in two cycles of every
+slot (section Parity), so at least one reset falls in a cycle with the
+flags high. After each reset ``PARITY_COUNT`` and ``CONTROL`` must read 0,
+and ``PARITY_COUNT`` must still read 0 thirty slots later. At the slice
+level the bench drives the harness, so the port assertions watch all four
+slices.
+
+Sign-off runs an extra bench in its coverage and mutant checks only. The
+bench and gate-level checks, and every release run, read the locked bench
+alone, so the gate-level netlists are not run against this test.
+
+The runs below were made on commit a8337bf with the new bench and
+configurations, in copies of the project outside the repository, one with
+the fault applied (``tb/faults/parity_flag_reset.patch``, for ``patch -p1``)
+and one without.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Without the fault
+     - With the fault
+   * - ``--only bench``, top
+     - 13 of 13 items
+     - 13 of 13 items (the fault is not seen)
+   * - ``--only bench``, slice
+     - 12 of 12 items
+     - 12 of 12 items (the fault is not seen)
+   * - ``--only coverage``, top
+     - 3 of 3 items, lines 100% (693), branches 99.6% (270 of 271)
+     - error in run ``test=parity_reset``
+   * - ``--only coverage``, slice
+     - 3 of 3 items, lines 100% (302), branches 99.1% (110 of 111)
+     - error in run ``test=parity_reset``
+   * - ``--only mutants``, top
+     - 29 of 30 all, 18 of 20 control
+     - not run
+   * - ``--only mutants``, slice
+     - 29 of 30 all, 18 of 20 control
+     - not run
+
+The runs with the fault stopped with the lines below, the top's from the
+count and the slice's from the port assertion.
+
+::
+
+  BENCH FAIL parity_reset: PARITY_COUNT 32 after a core reset in slot cycle 1, expected 0
+  %Error: clct_slice_port_check.sv:320: Assertion failed in
+  clct_parity_reset_tb.dut.g_port_check[0].u_port_check.outputs_low_in_reset:
+  slice output not low during the core reset
+
+The mutant draws and their survivors are those of section Release 1.2,
+since the draw depends on the RTL alone.
+
+The same patch was tried as a planted fault of sign-off's ``faults`` check,
+against ``coverage`` and then ``mutants``. Both runs failed the entry
+(``no item of coverage went from pass to fail``, and the same for
+``mutants``), because sign-off reports a failing run of an extra bench as
+an error of the check rather than a failed item, and an error is no catch.
+The configurations therefore carry no fault entry. The extra bench still
+stops the coverage and mutant checks on such a fault, in CI and in every
+whole sign-off run.
