@@ -500,82 +500,59 @@ outside its enable, or a power bound for each gate.
 Parity flag reset
 =================
 
-A lost reset of a bank channel's parity flag passed every run of the locked
-bench at both levels. The fault leaves the reset branch of ``stat_parity``
-in ``rtl/slice/clct_slice_channel.sv`` empty. The flag then keeps its value
-through a core reset. The slices leave reset one cycle after the top
-(Interface Specification, section Core reset alone), so when the reset falls
-in a cycle in which the banks flag parity, the top's register file counts
-the held flags as it leaves reset, and ``PARITY_COUNT`` reads nonzero
-although no parity event followed the reset. At the slice's pins
-``stat_parity`` stays high during the reset, which section Ports while in
-reset forbids. The locked bench never resets the core while parity
-injection is on, so neither shows.
+A lost reset of a bank channel's parity flag (the reset branch of
+``stat_parity`` in ``rtl/slice/clct_slice_channel.sv`` left empty,
+``tb/faults/parity_flag_reset.patch``) passed every test. The flag then keeps
+its value through a core reset. The slices leave reset one cycle after the
+top (Interface Specification, section Core reset alone), so a reset that
+falls while the banks flag parity lets the top's register file count the
+held flags, and ``PARITY_COUNT`` reads nonzero with no parity event after the
+reset. At the slice pins ``stat_parity`` stays high during the reset, which
+section Ports while in reset forbids.
 
-The locked bench cannot change, so the test stands in a bench beside it,
-``tb/clct_parity_reset_tb.sv``, which both sign-off configurations name as
-an extra bench. It injects parity errors at ``LATENESS1`` 8 and
-``LATENESS2`` 12, reads ``PARITY_COUNT`` to see that events were counted,
-and resets the core in each of the three cycles of a slot, timed from a
-prompt primitive. Both delayed classes flag parity in two cycles of every
-slot (section Parity), so at least one reset falls in a cycle with the
-flags high. After each reset ``PARITY_COUNT`` and ``CONTROL`` must read 0,
-and ``PARITY_COUNT`` must still read 0 thirty slots later. At the slice
-level the bench drives the harness, so the port assertions watch all four
-slices.
+``test=parity`` now ends with the case, in the task ``parity_reset``, once for
+each of the three cycles of a slot. It injects parity errors at ``LATENESS1``
+8 and ``LATENESS2`` 12 and sees them counted, resets the core 0, 1 or 2
+cycles after a ``prim_valid``, and requires ``PARITY_COUNT`` to read 0 ten
+and forty slots after the first primitive, with the settings read back
+against the model. Both delayed classes flag parity in two cycles of every
+slot, so at least one of the three resets falls while the flags are high.
+Both sign-off configurations plant the patch as a fault that the ``bench``
+check must catch.
 
-Sign-off runs an extra bench in its coverage and mutant checks only. The
-bench and gate-level checks, and every release run, read the locked bench
-alone, so the gate-level netlists are not run against this test.
-
-The runs below were made on commit a8337bf with the new bench and
-configurations, in copies of the project outside the repository, one with
-the fault applied (``tb/faults/parity_flag_reset.patch``, for ``patch -p1``)
-and one without.
+Runs on the working tree of this change (commit c65ce3d with the bench,
+configurations and documents changed), ``signoff run ... --only CHECK``,
+each with its own ``--out``:
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - Without the fault
-     - With the fault
-   * - ``--only bench``, top
-     - 13 of 13 items
-     - 13 of 13 items (the fault is not seen)
-   * - ``--only bench``, slice
-     - 12 of 12 items
-     - 12 of 12 items (the fault is not seen)
-   * - ``--only coverage``, top
-     - 3 of 3 items, lines 100% (693), branches 99.6% (270 of 271)
-     - error in run ``test=parity_reset``
-   * - ``--only coverage``, slice
-     - 3 of 3 items, lines 100% (302), branches 99.1% (110 of 111)
-     - error in run ``test=parity_reset``
-   * - ``--only mutants``, top
-     - 29 of 30 all, 18 of 20 control
-     - not run
-   * - ``--only mutants``, slice
-     - 29 of 30 all, 18 of 20 control
-     - not run
+   * - Check
+     - clct_top
+     - clct_slice
+   * - ``bench`` (3 cores)
+     - 13 of 13 items, 121 s; ``rtl_simulation_s`` 16.09
+     - 12 of 12 items, 128 s; ``rtl_simulation_s`` 16.28
+   * - ``faults`` (4 cores)
+     - 1 of 1, 249 s: caught by ``bench:run/test=parity``
+     - 1 of 1, 243 s: caught by ``bench:run/test=parity``
+   * - ``coverage`` (3 cores)
+     - 3 of 3, 114 s: lines 100% (693 of 693), branches 99.6% (270 of 271)
+     - 3 of 3, 119 s: lines 100% (302 of 302), branches 99.1% (110 of 111)
+   * - ``mutants`` (4 cores)
+     - 2 of 2, 379 s: all 29 of 30, control 18 of 20; same survivors as section Release 1.2
+     - 2 of 2, 237 s: all 29 of 30, control 18 of 20; same survivors as section Release 1.2
 
-The runs with the fault stopped with the lines below, the top's from the
-count and the slice's from the port assertion.
+With the fault planted, the runs of ``test=parity`` stopped with these lines:
 
 ::
 
-  BENCH FAIL parity_reset: PARITY_COUNT 32 after a core reset in slot cycle 1, expected 0
-  %Error: clct_slice_port_check.sv:320: Assertion failed in
-  clct_parity_reset_tb.dut.g_port_check[0].u_port_check.outputs_low_in_reset:
-  slice output not low during the core reset
+  clct_top:   BENCH FAIL parity: parity: read 038 gave 00000020, model 0 to 0,
+              cleared in 3901 to 3913 (cycles 3951 to 3970)
+  clct_slice: %Error: clct_slice_port_check.sv:320: Assertion failed in
+              clct_top_tb.dut.g_port_check[1].u_port_check.outputs_low_in_reset:
+              slice output not low during the core reset
 
-The mutant draws and their survivors are those of section Release 1.2,
-since the draw depends on the RTL alone.
-
-The same patch was tried as a planted fault of sign-off's ``faults`` check,
-against ``coverage`` and then ``mutants``. Both runs failed the entry
-(``no item of coverage went from pass to fail``, and the same for
-``mutants``), because sign-off reports a failing run of an extra bench as
-an error of the check rather than a failed item, and an error is no catch.
-The configurations therefore carry no fault entry. The extra bench still
-stops the coverage and mutant checks on such a fault, in CI and in every
-whole sign-off run.
+The gate-level check was not run with this bench: the synthesized and
+routed netlists of release 1.2 (signoff_run12) were not rebuilt for it, so
+the case has run on the RTL only.

@@ -48,20 +48,13 @@ names  = ["cand_best[9]", "cand_second[9]"]
 reason = "bit 2 of the template index is always 0 with NUM_TEMPLATES at 3"
 
 # ============================================================================
-# Benches
+# Faults
 # ============================================================================
 
-# The locked bench never resets the core while a bank flags parity
-[[extra_bench]]
-top       = "clct_parity_reset_tb"
-files     = ["rtl/common/clct_clock_gate.sv", "rtl/common/clct_reset_sync.sv", "rtl/common/clct_sync.sv",
-             "rtl/top/clct_top_apb.sv", "rtl/top/clct_top_bist.sv", "rtl/top/clct_top_counter.sv",
-             "rtl/top/clct_top_framer.sv", "rtl/top/clct_top_regfile.sv", "rtl/top/clct_top_sorter.sv",
-             "rtl/top/clct_top_window.sv", "model/clct_model_pkg.sv", "tb/clct_tb_pkg.sv",
-             "tb/clct_slice_port_check.sv", "tb/clct_slice_harness.sv", "tb/clct_parity_reset_tb.sv"]
-defines   = ["CLCT_BENCH_DUT=clct_slice_harness"]
-plusargs  = ["+test=parity_reset"]
-timescale = "1ns/1ps"
+# A bank channel's parity flag that keeps its value through a core reset
+[[fault]]
+patch = "tb/faults/parity_flag_reset.patch"
+fails = "bench"
 
 # ============================================================================
 # Goals

@@ -95,15 +95,13 @@ from   = ["u_regfile.read_data", "u_regfile.read_error"]
 reason = "held stable by the register file while its acknowledge is high; the APB slave takes them on the synchronised acknowledge"
 
 # ============================================================================
-# Benches
+# Faults
 # ============================================================================
 
-# The locked bench never resets the core while a bank flags parity
-[[extra_bench]]
-top       = "clct_parity_reset_tb"
-files     = ["model/clct_model_pkg.sv", "tb/clct_tb_pkg.sv", "tb/clct_parity_reset_tb.sv"]
-plusargs  = ["+test=parity_reset"]
-timescale = "1ns/1ps"
+# A bank channel's parity flag that keeps its value through a core reset
+[[fault]]
+patch = "tb/faults/parity_flag_reset.patch"
+fails = "bench"
 
 # ============================================================================
 # Goals

@@ -1302,6 +1302,52 @@ module clct_top_tb;
     apb_write_register(ADDRESS_LATENESS1, 60);
     wait_slots(80);
     read_counters();
+
+    // A core reset in each cycle of a slot while both delayed classes flag
+    // parity: the flags are cleared with the core, so nothing is counted
+    for (int offset = 0; offset < 3; offset++) begin
+      parity_reset(offset);
+    end
+  endtask
+
+  // Core reset a number of cycles after a prim_valid pulse, with parity
+  // injected; PARITY_COUNT must read 0 after it
+  task automatic parity_reset(int offset);
+    bit [31:0] data;
+    bit        error;
+    bit        complete;
+
+    apb_write_register(ADDRESS_LATENESS1, 8);
+    apb_write_register(ADDRESS_LATENESS2, 12);
+    apb_write_register(ADDRESS_CONTROL, 32'h0000_0001);
+    wait_slots(20);
+    apb_access(1'b0, ADDRESS_PARITY_COUNT, '0, 1'b0, data, error, complete);
+    if (error || data == '0) begin
+      fail($sformatf("no parity event counted before the core reset %0d cycles after prim_valid", offset));
+    end
+
+    do begin
+      @(posedge clk);
+      #1;
+    end while (prim_valid !== 1'b1);
+    repeat (offset) begin
+      @(posedge clk);
+    end
+    #1;
+    core_reset_start(CORE_RESET_CYCLES);
+    wait_core_release();
+    wait_running();
+    wait_slots(10);
+
+    for (int read = 0; read < 2; read++) begin
+      apb_access(1'b0, ADDRESS_PARITY_COUNT, '0, 1'b0, data, error, complete);
+      if (error || data != '0) begin
+        fail($sformatf("PARITY_COUNT %0d, apb_slverr %b, after a core reset %0d cycles after prim_valid, expected 0",
+                       data, error, offset));
+      end
+      wait_slots(30);
+    end
+    read_settings();
   endtask
 
   // ==========================================================================

@@ -123,7 +123,7 @@ of that commit.
 | Path | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL: `top/`, `slice/` and `common/` wrappers |
-| `model/`, `tb/` | reference model, the self-checking testbench, a bench beside it for a core reset during parity errors, the slice's harness with its port assertions, and the open items in `tb/pending` |
+| `model/`, `tb/` | reference model, the self-checking testbench, the slice's harness with its port assertions, planted faults in `tb/faults`, and the open items in `tb/pending` |
 | `constraints/` | one SDC per level; `SIGNOFF_MODE` selects `func`, `mbist` or `shift` |
 | `flow/` | Tcl flow per level on OpenROAD-flow-scripts, shared hooks in `flow/common` |
 | `mk/` | make rules of the own simulation, timing and power checks |
@@ -282,11 +282,10 @@ run. Release 1.2's figures for them are in `runs/release-1.2.rst`.
 - The slice's bench runs the top's bench against a harness that copies
   `clct_top.sv`, which CI holds equal to the RTL.
 - The mutant survivors are argued in `runs/mutants.rst`.
-- The bench `tb/clct_parity_reset_tb.sv` resets the core while the banks
-  flag parity, which the locked bench never does. Sign-off runs it in its
-  coverage and mutant checks only, so the gate-level netlists are not run
-  against it, and release runs leave it out (`runs/mutants.rst`, section
-  Parity flag reset).
+- `test=parity` ends with core resets while the banks flag parity. That
+  case came after release 1.2's signing run, signoff_run12, so it has run
+  on the RTL of both levels but not yet on their synthesized or routed
+  netlists (`runs/mutants.rst`, section Parity flag reset).
 - A scan capture cycle is timed at the scan clock only (flat timing's mode
   `capture`) and is not simulated.
 - The flow's own mode `flow` leaves `test_mode` and `scan_en` free, so the
